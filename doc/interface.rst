@@ -447,7 +447,7 @@ registers are ignored and end with ``apb_pslverr``.
      - RO
      - 0
      - descriptors that left
-   * - 0x048 to 0x068
+   * - 0x048 to 0x064
      - ``CNT_STATUS``
      - RO
      - 0

@@ -1,0 +1,181 @@
+Arnstadt-NAT integration notes
+==============================
+
+Arnstadt-NAT is the fragment-aware address rewriter of one pipe, placed
+once in each of the chip's four pipes between session lookup (west) and
+the next stage (east). It is a flat ASAP7 block of about 348 x 278 um with
+34 SRAM macros inside. These notes give what chip integration needs. The
+meaning of every port, register and result is in the Arnstadt-NAT
+interface, and the design is described in the Arnstadt-NAT specification.
+
+Ports and edges
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget outside the block
+   * - ``core_clk``
+     - northwest corner
+     - 
+     - from the pipe's clock tap
+   * - ``in_valid``, ``in_data[511:0]``, ``in_ready``
+     - west, centred on the middle band
+     - ``core_clk``
+     - inputs 270 ps, output 305 ps
+   * - ``out_valid``, ``out_data[511:0]``, ``out_ready``
+     - east, centred on the middle band
+     - ``core_clk``
+     - outputs 305 ps, input 270 ps
+   * - ``ts_now[15:0]``
+     - south, near the middle
+     - ``core_clk``
+     - 300 ps
+   * - ``core_rst_n``, ``apb_rst_n``
+     - south, near the middle
+     - asynchronous
+     - 
+   * - ``apb_clk``, ``apb_p*``
+     - south, near the middle
+     - ``apb_clk``
+     - 5 ns each way
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - south, near the middle
+     - ``scan_clk``
+     - 4 ns each way in scan shift
+
+A budget is the time that the chip may use outside the block, counted
+from the mean clock arrival at the block's registers. The block's timing
+assumes that every input is driven by a BUFx4_ASAP7_75t_L and that every
+output drives 10 fF. Signal pins use M4 to M7, and the ``core_clk`` pin is on
+M7 at the north edge next to the northwest corner. The supply pins are the
+M9 straps, and M8 and M9 over the block belong to its grid.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``core_clk``
+     - 678 ps (1.475 GHz)
+     - descriptors, context table, BIST
+   * - ``apb_clk``
+     - 10 ns
+     - APB slave
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift, on both trees while ``test_mode`` is high
+
+The three clocks are asynchronous to each other, and every crossing
+between them is synchronized inside the block. Inside the block the core
+clock has an insertion delay of at most 380 ps and a skew of at most 60 ps
+over the registers at every corner, so the neighbouring stages can balance
+against it. ``ts_now`` must be synchronous to ``core_clk``.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time without a clock,
+and are released inside the block through a synchronizer in their own
+domain. Each must be held low for at least 8 ``apb_clk`` cycles (80 ns)
+with both clocks running. At power-up we recommend this order:
+
+1. Start ``core_clk`` and ``apb_clk`` with both resets low, and hold them
+   low for at least 80 ns.
+2. Release the resets, in either order.
+3. Poll ``STATUS`` until bit 0 (ready) is set. It is set once the init
+   sweep has cleared the context table, within 300 core cycles, and
+   ``in_ready`` rises with it.
+4. Write the pool table, ``AGE_LIMIT`` and ``CTRL``.
+
+A core reset alone clears the pipeline and the beats in it, the context
+table, the park buffer, the pool table, the counters and the BIST results.
+Descriptors in flight are lost, so the neighbouring stages must be reset
+with it. An APB reset alone clears only the APB slave and keeps all
+traffic and every core-side register. Neither reset replays an earlier
+APB write. While ``core_rst_n`` is low, ``in_ready`` and ``out_valid`` are
+low and APB accesses to core-side registers end with ``apb_pslverr``.
+
+Memory BIST
+-----------
+
+BIST tests all 34 macros with March C- at core speed in four groups and is
+run over APB:
+
+1. Write 1 to ``BIST_START``. The block lowers ``in_ready``, lets the
+   accepted beats leave, and releases every parked fragment as
+   ``DROP_FLUSH``. Keep ``out_ready`` high so that the drain ends.
+2. Poll ``STATUS`` until bit 2 (done) is set. A run takes about 10,700
+   core cycles (about 7.3 us), and ``BIST_CYCLES`` gives the exact count.
+3. Read bit 3 of ``STATUS`` (pass), and ``BIST_FAIL_LO`` and
+   ``BIST_FAIL_HI`` for the failing macros.
+
+Every context is gone after a run, so translations of fragments in
+progress are lost. The pool table and the registers are kept. The block
+accepts traffic again when ``in_ready`` rises. BIST is timed in its own
+mode (``bist``), and its IR drop is judged for each group on its own.
+
+Scan
+----
+
+With ``test_mode`` high, ``scan_clk`` clocks both the core and the APB
+trees and the reset synchronizers are bypassed. With ``scan_en`` high the
+16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, and the SRAM chip
+enables are held low, so the memories keep their contents and draw no
+access power. The chains are balanced within 10%. The chain list, with the
+order of the flops in each chain, is delivered with the layout.
+``test_mode`` and ``scan_en`` must be tied low in functional use.
+
+Pool table rule for software
+----------------------------
+
+Later fragments take their translation from the context that their first
+fragment wrote, and the context holds a pool index, not the address. If a
+pool entry is rewritten while contexts that use it live, the fragments of
+one datagram leave with two different source addresses. Software must
+therefore not rewrite a pool entry while contexts that use it can live. A
+context lives until the scrubber frees it, which happens after
+``AGE_LIMIT`` x 256 ``ts_now`` counts from its last insert or refresh, at
+the next visit of its row (within 1,024 core cycles at idle input). The
+safe sequence is to stop giving the pool index to new sessions, wait one
+age-out period with margin, and then rewrite the entry.
+
+Hand-off views
+--------------
+
+The repository builds the following views from its own checkout with
+``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - routed block, macros merged
+   * - LEF
+     - abstract with pins, obstructions on M1 to M7 and the M9 supply pins
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - netlist
+     - Verilog after scan insertion and routing
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - constraints for each mode (``func``, ``bist``, ``shift``)
+   * - scan chain list
+     - the 16 chains in shift order
+   * - BIST group plan
+     - the four groups with the IR drop of each mode
+
+Timing and IR figures that rest on the abstract SRAM views are estimates.
+The README states whether the block is signed off and lists every figure
+that is still open.
