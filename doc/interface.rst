@@ -511,8 +511,9 @@ low. While ``apb_rst_n`` is low, ``apb_pready`` is low. After
 once the init sweep has written every row free, and ``STATUS`` [0] is set.
 An APB access that is in progress when ``core_rst_n`` falls, or that
 starts while it is low, ends with ``apb_pslverr`` (``ID`` aside). An
-access that was in progress when ``apb_rst_n`` fell is not carried out.
-Neither reset replays an earlier APB write.
+access that was in progress when ``apb_rst_n`` fell gets no response. Its
+write may or may not have reached the core, but it is carried out at most
+once. Neither reset replays an earlier APB write.
 
 Test
 ----

@@ -9,7 +9,8 @@ MODEL_CFLAGS ?= -O2 -mcx16
 # Each model must pass in full and in under five minutes.
 model_checks := nat_messages nat_pipeline
 
-# The plan before the review fixes, with the message that each must still produce.
+# The plan before the review fixes, with the message that each must still produce. These run on
+# one thread, since a parallel search may report another violation of the same fault first.
 model_counterexamples := \
   nat_messages:SCRUB_CANCEL:list_dropped_after_its_first_fragment_passed \
   nat_messages:RELEASE_WAITS_FOR_WRITE:release_read_a_park_entry_before_its_write_landed \
@@ -45,7 +46,7 @@ model:
 	  variant=$${name}_without_$$(echo $$switch | tr 'A-Z' 'a-z'); \
 	  sed "s/^  $$switch: true;/  $$switch: false;/" $(MODEL_DIR)/$$name.m > $(MODEL_BUILD)/$$variant.m; \
 	  grep -q "^  $$switch: false;" $(MODEL_BUILD)/$$variant.m || { echo "model $$variant: switch not found"; exit 1; }; \
-	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off \
+	  $(RUMUR) --quiet --threads 1 --deadlock-detection off \
 	    --output $(MODEL_BUILD)/$$variant.c $(MODEL_BUILD)/$$variant.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$variant $(MODEL_BUILD)/$$variant.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$variant > $(MODEL_BUILD)/$$variant.log 2>&1; \

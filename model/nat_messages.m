@@ -1,5 +1,3 @@
--- Context table messages against context states, one row of one bank.
-
 const
   KEYS: 2;
   FRAGS_PER_KEY: 3;
@@ -327,7 +325,6 @@ begin
 end;
 
 procedure resolve_scrub();
-var stale: boolean;
 begin
   if SCRUB_CANCEL & scrub_stale then
     return;

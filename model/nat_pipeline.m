@@ -1,5 +1,3 @@
--- Context table pipeline S2 to S6, cycle by cycle, at 2 lanes, 1 bank, 1 row, 2 ways.
-
 const
   WAYS: 2;
   KEYS: 2;
@@ -210,23 +208,6 @@ begin
     endif;
   end;
   return n;
-end;
-
-function same_content(a: content_t; b: content_t): boolean;
-begin
-  if a.state != b.state then
-    return false;
-  endif;
-  if a.state = CTX_FREE then
-    return true;
-  endif;
-  if a.key != b.key then
-    return false;
-  endif;
-  if a.state = CTX_VALID then
-    return true;
-  endif;
-  return a.head = b.head & a.tail = b.tail;
 end;
 
 function matches_logical(v: row_t): boolean;
@@ -862,12 +843,20 @@ end;
 
 -- RULES
 
+function scrub_may_issue(): boolean;
+begin
+  if scrub_stage != 0 | stage[2].valid then
+    return false;
+  endif;
+  return exists k: key_t do aged[k] end;
+end;
+
 ruleset in0: input_t; in1: input_t; scrub_try: boolean do
   rule "core cycle"
     ((in0 = FRAGS & in1 = FRAGS) |
      (in0 != FRAGS & frag_state[in0] = FRAG_WAITING &
       (in1 = FRAGS | (in1 != in0 & frag_state[in1] = FRAG_WAITING)))) &
-    (!scrub_try | scrub_stage = 0)
+    (!scrub_try | scrub_may_issue())
   ==>
   begin
     clock(in0, in1, scrub_try);
