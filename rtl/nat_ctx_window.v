@@ -1,0 +1,382 @@
+// Forwarding window of context changes not yet written, and the landed-write history.
+module nat_ctx_window #(
+    parameter ENTRIES = 12
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+
+    // S6 CHANGES
+    input  wire [3:0]             create_valid,    // lanes 0 and 1, scrubs A and B
+    input  wire [3:0]             may_create,      // known a cycle ahead
+    input  wire [11:0]            create_bank,
+    input  wire [31:0]            create_row,
+    input  wire [15:0]            create_mask,
+    input  wire [511:0]           create_word,
+
+    // S2 WRITE ISSUE
+    input  wire [ENTRIES-1:0]     issue_0,
+    input  wire [ENTRIES-1:0]     issue_1,
+    output wire [ENTRIES-1:0]     pending,
+    output wire [ENTRIES*4-1:0]   fresh,           // entries created last cycle, per creation
+    output wire [11:0]            fresh_bank,
+    output wire [ENTRIES*3-1:0]   entry_bank,
+    output wire [ENTRIES*8-1:0]   entry_row,
+    output wire [ENTRIES*4-1:0]   entry_mask,
+    output wire [ENTRIES*128-1:0] entry_word,
+
+    // S5 LOOKUP
+    input  wire [5:0]             lookup_bank,
+    input  wire [15:0]            lookup_row,
+    input  wire [175:0]           lookup_key,
+    output wire [7:0]             lookup_cover,
+    output wire [7:0]             lookup_hit,
+    output wire [7:0]             lookup_free,
+    output wire [319:0]           lookup_fields,   // state, age and payload of each way
+    input  wire [5:0]             scrub_bank,
+    input  wire [15:0]            scrub_row,
+    output wire [1:0]             scrub_row_busy,
+
+    output wire [4:0]             used_count,
+    output wire [4:0]             landing_count,
+    output wire                   empty
+);
+
+    localparam FREE = 2'd0;
+    localparam PENDING = 2'd1;
+    localparam ISSUED = 2'd2;
+    localparam HISTORY = 4;
+    localparam TOTAL = ENTRIES + HISTORY;
+
+    // WINDOW ENTRIES
+    reg [1:0]   state [0:ENTRIES-1];
+    reg [2:0]   bank_reg [0:ENTRIES-1];
+    reg [7:0]   row_reg [0:ENTRIES-1];
+    reg [3:0]   mask_reg [0:ENTRIES-1];
+    reg [127:0] word_reg [0:ENTRIES-1];
+
+    // HISTORY ENTRIES
+    // Written entries stay two cycles after they land, until every read that
+    // was issued before the landing has resolved at S6.
+    reg         history_valid [0:HISTORY-1];
+    reg [2:0]   history_bank [0:HISTORY-1];
+    reg [7:0]   history_row [0:HISTORY-1];
+    reg [3:0]   history_mask [0:HISTORY-1];
+    reg [127:0] history_word [0:HISTORY-1];
+
+    // ALL ENTRIES AS ONE LIST
+    wire [TOTAL-1:0]   all_live;
+    wire [TOTAL*3-1:0] all_bank;
+    wire [TOTAL*8-1:0] all_row;
+    wire [TOTAL*4-1:0] all_mask;
+    wire [TOTAL*128-1:0] all_word;
+
+    genvar i;
+    generate
+        for (i = 0; i < ENTRIES; i = i + 1) begin : g_window_list
+            assign all_live[i] = (state[i] != FREE) & (mask_reg[i] != 4'd0);
+            assign all_bank[i*3 +: 3] = bank_reg[i];
+            assign all_row[i*8 +: 8] = row_reg[i];
+            assign all_mask[i*4 +: 4] = mask_reg[i];
+            assign all_word[i*128 +: 128] = word_reg[i];
+            assign pending[i] = state[i] == PENDING;
+        end
+
+        for (i = 0; i < HISTORY; i = i + 1) begin : g_history_list
+            assign all_live[ENTRIES+i] = history_valid[i] & (history_mask[i] != 4'd0);
+            assign all_bank[(ENTRIES+i)*3 +: 3] = history_bank[i];
+            assign all_row[(ENTRIES+i)*8 +: 8] = history_row[i];
+            assign all_mask[(ENTRIES+i)*4 +: 4] = history_mask[i];
+            assign all_word[(ENTRIES+i)*128 +: 128] = history_word[i];
+        end
+    endgenerate
+
+    assign entry_bank = all_bank[ENTRIES*3-1:0];
+    assign entry_row = all_row[ENTRIES*8-1:0];
+    assign entry_mask = all_mask[ENTRIES*4-1:0];
+    assign entry_word = all_word[ENTRIES*128-1:0];
+
+    // SUPERSEDE
+    // A new change of a way hides every older entry of that way, so at most
+    // one live entry covers each way. A pending entry left with no way is
+    // never written.
+    wire [TOTAL*4-1:0] mask_next;
+
+    generate
+        for (i = 0; i < TOTAL; i = i + 1) begin : g_supersede
+            wire [2:0] entry_bank_i = all_bank[i*3 +: 3];
+            wire [7:0] entry_row_i = all_row[i*8 +: 8];
+            reg [3:0] hidden;
+            integer   c;
+
+            always @(*) begin
+                hidden = 4'd0;
+                for (c = 0; c < 4; c = c + 1) begin
+                    if (create_valid[c] & (entry_bank_i == create_bank[c*3 +: 3]) & (entry_row_i == create_row[c*8 +: 8])) begin
+                        hidden = hidden | create_mask[c*4 +: 4];
+                    end
+                end
+            end
+
+            assign mask_next[i*4 +: 4] = all_mask[i*4 +: 4] & ~hidden;
+        end
+    endgenerate
+
+    // ALLOCATION
+    // Creation c takes the free entry whose rank is the number of creations
+    // before it that may happen. S5 knows which may, so the late change valid
+    // only enables the load.
+    reg [ENTRIES-1:0] free_rank [0:3];
+    reg [ENTRIES-1:0] free_now;
+    reg [3:0]         free_before;
+    integer           e;
+    integer           j;
+    integer           r;
+
+    // Each entry counts the free entries below it on its own, so the ranks
+    // come from parallel counts instead of one chain.
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            free_now[e] = state[e] == FREE;
+        end
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            free_before = 4'd0;
+            for (j = 0; j < e; j = j + 1) begin
+                free_before = free_before + {3'd0, free_now[j]};
+            end
+            for (r = 0; r < 4; r = r + 1) begin
+                free_rank[r][e] = free_now[e] & (free_before == r[3:0]);
+            end
+        end
+    end
+
+    wire [1:0] rank_1 = {1'b0, may_create[0]};
+    wire [1:0] rank_2 = {1'b0, may_create[0]} + {1'b0, may_create[1]};
+    wire [1:0] rank_3 = {1'b0, may_create[0]} + {1'b0, may_create[1]} + {1'b0, may_create[2]};
+
+    // Free entries take the data of the creation that may land there in any
+    // case, since a free entry holds nothing, and only the state waits for
+    // the late change valid.
+    wire [ENTRIES-1:0] target_0 = may_create[0] ? free_rank[0] : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] target_1 = may_create[1] ? free_rank[rank_1] : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] target_2 = may_create[2] ? free_rank[rank_2] : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] target_3 = may_create[3] ? free_rank[rank_3] : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] targeted = target_0 | target_1 | target_2 | target_3;
+    wire [ENTRIES-1:0] allocated = ({ENTRIES{create_valid[0]}} & target_0) | ({ENTRIES{create_valid[1]}} & target_1) |
+                                   ({ENTRIES{create_valid[2]}} & target_2) | ({ENTRIES{create_valid[3]}} & target_3);
+
+    // FRESH ENTRIES
+    // The arbiter may write an entry in the cycle after its creation.
+    reg [ENTRIES-1:0] fresh_reg [0:3];
+    reg [2:0]         fresh_bank_reg [0:3];
+
+    always @(posedge clk) begin
+        fresh_reg[0] <= {ENTRIES{create_valid[0]}} & target_0;
+        fresh_reg[1] <= {ENTRIES{create_valid[1]}} & target_1;
+        fresh_reg[2] <= {ENTRIES{create_valid[2]}} & target_2;
+        fresh_reg[3] <= {ENTRIES{create_valid[3]}} & target_3;
+        fresh_bank_reg[0] <= create_bank[2:0];
+        fresh_bank_reg[1] <= create_bank[5:3];
+        fresh_bank_reg[2] <= create_bank[8:6];
+        fresh_bank_reg[3] <= create_bank[11:9];
+    end
+
+    assign fresh = {fresh_reg[3], fresh_reg[2], fresh_reg[1], fresh_reg[0]};
+    assign fresh_bank = {fresh_bank_reg[3], fresh_bank_reg[2], fresh_bank_reg[1], fresh_bank_reg[0]};
+
+    // LANDING
+    // The entries that land are the two the arbiter issued last cycle.
+    reg [ENTRIES-1:0] land_0;
+    reg [ENTRIES-1:0] land_1;
+
+    always @(posedge clk) begin
+        land_0 <= issue_0;
+        land_1 <= issue_1;
+    end
+
+    reg         land_valid [0:1];
+    reg [2:0]   land_bank [0:1];
+    reg [7:0]   land_row [0:1];
+    reg [3:0]   land_mask [0:1];
+    reg [127:0] land_word [0:1];
+
+    always @(*) begin
+        land_valid[0] = |land_0;
+        land_valid[1] = |land_1;
+        land_bank[0] = 3'd0;
+        land_bank[1] = 3'd0;
+        land_row[0] = 8'd0;
+        land_row[1] = 8'd0;
+        land_mask[0] = 4'd0;
+        land_mask[1] = 4'd0;
+        land_word[0] = 128'd0;
+        land_word[1] = 128'd0;
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            land_bank[0] = land_bank[0] | ({3{land_0[e]}} & bank_reg[e]);
+            land_row[0] = land_row[0] | ({8{land_0[e]}} & row_reg[e]);
+            land_mask[0] = land_mask[0] | ({4{land_0[e]}} & mask_next[e*4 +: 4]);
+            land_word[0] = land_word[0] | ({128{land_0[e]}} & word_reg[e]);
+            land_bank[1] = land_bank[1] | ({3{land_1[e]}} & bank_reg[e]);
+            land_row[1] = land_row[1] | ({8{land_1[e]}} & row_reg[e]);
+            land_mask[1] = land_mask[1] | ({4{land_1[e]}} & mask_next[e*4 +: 4]);
+            land_word[1] = land_word[1] | ({128{land_1[e]}} & word_reg[e]);
+        end
+    end
+
+    // ENTRY UPDATE
+    always @(posedge clk) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            if (!rst_n) begin
+                state[e] <= FREE;
+            end else if (allocated[e]) begin
+                state[e] <= PENDING;
+            end else if (state[e] == ISSUED) begin
+                state[e] <= FREE;
+            end else if (state[e] == PENDING) begin
+                if (issue_0[e] | issue_1[e]) begin
+                    state[e] <= ISSUED;
+                end else if (mask_next[e*4 +: 4] == 4'd0) begin
+                    state[e] <= FREE;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            if (targeted[e]) begin
+                bank_reg[e] <= ({3{target_0[e]}} & create_bank[2:0]) | ({3{target_1[e]}} & create_bank[5:3]) |
+                               ({3{target_2[e]}} & create_bank[8:6]) | ({3{target_3[e]}} & create_bank[11:9]);
+                row_reg[e] <= ({8{target_0[e]}} & create_row[7:0]) | ({8{target_1[e]}} & create_row[15:8]) |
+                              ({8{target_2[e]}} & create_row[23:16]) | ({8{target_3[e]}} & create_row[31:24]);
+                mask_reg[e] <= ({4{target_0[e]}} & create_mask[3:0]) | ({4{target_1[e]}} & create_mask[7:4]) |
+                               ({4{target_2[e]}} & create_mask[11:8]) | ({4{target_3[e]}} & create_mask[15:12]);
+                word_reg[e] <= ({128{target_0[e]}} & create_word[127:0]) | ({128{target_1[e]}} & create_word[255:128]) |
+                               ({128{target_2[e]}} & create_word[383:256]) | ({128{target_3[e]}} & create_word[511:384]);
+            end else begin
+                mask_reg[e] <= mask_next[e*4 +: 4];
+            end
+        end
+    end
+
+    // HISTORY SHIFT
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            history_valid[0] <= 1'b0;
+            history_valid[1] <= 1'b0;
+            history_valid[2] <= 1'b0;
+            history_valid[3] <= 1'b0;
+        end else begin
+            history_valid[0] <= land_valid[0];
+            history_valid[1] <= land_valid[1];
+            history_valid[2] <= history_valid[0];
+            history_valid[3] <= history_valid[1];
+        end
+    end
+
+    always @(posedge clk) begin
+        history_bank[0] <= land_bank[0];
+        history_bank[1] <= land_bank[1];
+        history_bank[2] <= history_bank[0];
+        history_bank[3] <= history_bank[1];
+        history_row[0] <= land_row[0];
+        history_row[1] <= land_row[1];
+        history_row[2] <= history_row[0];
+        history_row[3] <= history_row[1];
+        history_mask[0] <= land_mask[0];
+        history_mask[1] <= land_mask[1];
+        history_mask[2] <= mask_next[ENTRIES*4 +: 4];
+        history_mask[3] <= mask_next[(ENTRIES+1)*4 +: 4];
+        history_word[0] <= land_word[0];
+        history_word[1] <= land_word[1];
+        history_word[2] <= history_word[0];
+        history_word[3] <= history_word[1];
+    end
+
+    // S5 LOOKUP
+    genvar lane;
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_lookup
+            wire [2:0]  want_bank = lookup_bank[lane*3 +: 3];
+            wire [7:0]  want_row = lookup_row[lane*8 +: 8];
+            wire [87:0] want_key = lookup_key[lane*88 +: 88];
+
+            wire [TOTAL-1:0] on_row;
+            wire [TOTAL-1:0] holds_key;
+            wire [TOTAL-1:0] is_free;
+
+            for (i = 0; i < TOTAL; i = i + 1) begin : g_entry
+                wire [87:0] stored_key = all_word[i*128 +: 88];
+
+                assign on_row[i] = all_live[i] & (all_bank[i*3 +: 3] == want_bank) & (all_row[i*8 +: 8] == want_row);
+                assign is_free[i] = all_word[i*128+88 +: 2] == 2'd0;
+                assign holds_key[i] = on_row[i] & ~is_free[i] & (stored_key == want_key);
+            end
+
+            // Fields are gathered per way by row alone, so the wide select
+            // does not wait for the key compare.
+            reg [3:0]   covered;
+            reg [3:0]   hit;
+            reg [3:0]   free;
+            reg [159:0] fields;
+            integer     k;
+            integer     v;
+
+            always @(*) begin
+                covered = 4'd0;
+                hit = 4'd0;
+                free = 4'd0;
+                fields = 160'd0;
+                for (k = 0; k < TOTAL; k = k + 1) begin
+                    covered = covered | ({4{on_row[k]}} & all_mask[k*4 +: 4]);
+                    free = free | ({4{on_row[k] & is_free[k]}} & all_mask[k*4 +: 4]);
+                    hit = hit | ({4{holds_key[k]}} & all_mask[k*4 +: 4]);
+                    for (v = 0; v < 4; v = v + 1) begin
+                        fields[v*40 +: 40] = fields[v*40 +: 40] | ({40{on_row[k] & all_mask[k*4+v]}} & all_word[k*128+88 +: 40]);
+                    end
+                end
+            end
+
+            assign lookup_cover[lane*4 +: 4] = covered;
+            assign lookup_hit[lane*4 +: 4] = hit;
+            assign lookup_free[lane*4 +: 4] = free;
+            assign lookup_fields[lane*160 +: 160] = fields;
+        end
+    endgenerate
+
+    // SCRUB ROWS
+    genvar scrub;
+    generate
+        for (scrub = 0; scrub < 2; scrub = scrub + 1) begin : g_scrub_lookup
+            reg     busy;
+            integer k;
+
+            always @(*) begin
+                busy = 1'b0;
+                for (k = 0; k < TOTAL; k = k + 1) begin
+                    busy = busy | (all_live[k] & (all_bank[k*3 +: 3] == scrub_bank[scrub*3 +: 3]) &
+                                   (all_row[k*8 +: 8] == scrub_row[scrub*8 +: 8]));
+                end
+            end
+
+            assign scrub_row_busy[scrub] = busy;
+        end
+    endgenerate
+
+    // COUNTS
+    reg [4:0] used;
+    reg [4:0] landing;
+
+    always @(*) begin
+        used = 5'd0;
+        landing = 5'd0;
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            used = used + {4'd0, state[e] != FREE};
+            landing = landing + {4'd0, state[e] == ISSUED};
+        end
+    end
+
+    assign used_count = used;
+    assign landing_count = landing;
+    assign empty = (used == 5'd0) & ~history_valid[0] & ~history_valid[1] & ~history_valid[2] & ~history_valid[3];
+
+endmodule

@@ -1,0 +1,128 @@
+// Scrubber that offers two context rows a cycle for ageing.
+module nat_scrubber (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enable,
+    input  wire        issued_a,
+    input  wire        issued_b,
+    input  wire [1:0]  revisit,
+    input  wire [5:0]  revisit_bank,
+    input  wire [15:0] revisit_row,
+
+    output wire        allow,
+    output wire [5:0]  candidate_bank,   // A in [2:0], B in [5:3]
+    output wire [15:0] candidate_row
+);
+
+    // REVISITS
+    // A row that keeps an aged context after a visit is read again once the
+    // visit's own change has left the window and the history. Up to four
+    // rows wait, and a row that finds no place waits for the next pass.
+    localparam REVISITS = 4;
+    localparam REVISIT_DELAY = 4'd10;
+
+    reg [REVISITS-1:0] waiting;
+    reg [3:0]          delay [0:REVISITS-1];
+    reg [10:0]         place [0:REVISITS-1];
+
+    reg [REVISITS-1:0] ready;
+    integer            r;
+
+    always @(*) begin
+        for (r = 0; r < REVISITS; r = r + 1) begin
+            ready[r] = waiting[r] & (delay[r] == 4'd0);
+        end
+    end
+
+    wire [REVISITS-1:0] chosen = ready & ~(ready - 1'b1);
+    wire                revisit_ready = |ready;
+    wire [REVISITS-1:0] empty = ~waiting;
+    wire [REVISITS-1:0] slot_0 = empty & ~(empty - 1'b1);
+    wire [REVISITS-1:0] empty_rest = empty & ~slot_0;
+    wire [REVISITS-1:0] slot_1 = empty_rest & ~(empty_rest - 1'b1);
+    // Requests are registered first, since they come late from S6.
+    reg [1:0]  request;
+    reg [5:0]  request_bank;
+    reg [15:0] request_row;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request <= 2'd0;
+        end else begin
+            request <= revisit;
+        end
+    end
+
+    always @(posedge clk) begin
+        request_bank <= revisit_bank;
+        request_row <= revisit_row;
+    end
+
+    wire [REVISITS-1:0] take_0 = request[0] ? slot_0 : {REVISITS{1'b0}};
+    wire [REVISITS-1:0] take_1 = request[1] ? (request[0] ? slot_1 : slot_0) : {REVISITS{1'b0}};
+
+    reg [10:0] chosen_place;
+
+    always @(*) begin
+        chosen_place = 11'd0;
+        for (r = 0; r < REVISITS; r = r + 1) begin
+            if (chosen[r]) begin
+                chosen_place = place[r];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (r = 0; r < REVISITS; r = r + 1) begin
+            if (!rst_n) begin
+                waiting[r] <= 1'b0;
+            end else if (take_0[r] | take_1[r]) begin
+                waiting[r] <= 1'b1;
+            end else if (chosen[r] & issued_a) begin
+                waiting[r] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (r = 0; r < REVISITS; r = r + 1) begin
+            if (take_0[r]) begin
+                delay[r] <= REVISIT_DELAY;
+                place[r] <= {request_row[7:0], request_bank[2:0]};
+            end else if (take_1[r]) begin
+                delay[r] <= REVISIT_DELAY;
+                place[r] <= {request_row[15:8], request_bank[5:3]};
+            end else if (delay[r] != 4'd0) begin
+                delay[r] <= delay[r] - 4'd1;
+            end
+        end
+    end
+
+    // POINTERS
+    // A visits the even banks and B the odd ones, each at its own pace, so a
+    // busy bank holds back only its own half of the pass. A revisit takes the
+    // place of A for one visit.
+    reg  [9:0]  pointer_a;
+    reg  [9:0]  pointer_b;
+    wire [10:0] a_place = revisit_ready ? chosen_place : {pointer_a[9:2], pointer_a[1:0], 1'b0};
+    wire [10:0] b_place = {pointer_b[9:2], pointer_b[1:0], 1'b1};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pointer_a <= 10'd0;
+            pointer_b <= 10'd0;
+        end else begin
+            if (issued_a & ~revisit_ready) begin
+                pointer_a <= pointer_a + 10'd1;
+            end
+            if (issued_b) begin
+                pointer_b <= pointer_b + 10'd1;
+            end
+        end
+    end
+
+    assign allow = enable;
+    assign candidate_bank = {b_place[2:0], a_place[2:0]};
+    assign candidate_row = {b_place[10:3], a_place[10:3]};
+
+endmodule
