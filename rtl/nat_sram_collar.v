@@ -78,26 +78,50 @@ module nat_sram_collar #(
     // READ COMPARE
 
     // Read data appears one cycle after the command registers, so the
-    // compare request is delayed to meet it.
+    // compare request is delayed to meet it, and once more for the slice
+    // registers below.
     reg compare_delayed;
     reg expect_delayed;
+    reg compare_sliced;
+    reg expect_sliced;
     reg fail;
 
     always @(posedge clk) begin
         compare_delayed <= bist_compare;
         expect_delayed <= bist_expect_bit;
+        compare_sliced <= compare_delayed;
+        expect_sliced <= expect_delayed;
     end
 
+    // SLICE REDUCTIONS
+
     // Solid backgrounds only, so one reduction of each kind replaces a
-    // comparator per bit
-    wire any_one = |sram_rdata;
-    wire all_ones = &sram_rdata;
-    wire mismatch = expect_delayed ? !all_ones : any_one;
+    // comparator per bit. The reductions are registered per 16-bit slice
+    // because the macro's read data arrives late in the cycle.
+    localparam SLICES = DATA_W / 16;
+
+    reg [SLICES-1:0] slice_any_one;
+    reg [SLICES-1:0] slice_all_ones;
+
+    integer slice;
+
+    always @(posedge clk) begin
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin
+            slice_any_one[slice] <= |sram_rdata[slice*16 +: 16];
+            slice_all_ones[slice] <= &sram_rdata[slice*16 +: 16];
+        end
+    end
+
+    // STICKY FAIL
+
+    wire any_one = |slice_any_one;
+    wire all_ones = &slice_all_ones;
+    wire mismatch = expect_sliced ? !all_ones : any_one;
 
     always @(posedge clk) begin
         if (bist_clear) begin
             fail <= 1'b0;
-        end else if (compare_delayed && mismatch) begin
+        end else if (compare_sliced && mismatch) begin
             fail <= 1'b1;
         end
     end
