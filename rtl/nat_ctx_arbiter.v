@@ -29,7 +29,6 @@ module nat_ctx_arbiter #(
     output wire                   scrub_issue_a,
     output wire                   scrub_issue_b,
 
-    output wire [7:0]             bank_scrub,
     output wire [31:0]            bank_ce,
     output wire [31:0]            bank_we,
     output wire [63:0]            bank_row,
@@ -50,73 +49,101 @@ module nat_ctx_arbiter #(
     reg [ENTRIES-1:0] candidate [0:1];
     reg [2:0]         candidate_bank [0:1];
 
-    wire write_0 = candidate_valid[0] & (|(candidate[0] & pending)) & ~read_busy[candidate_bank[0]];
-    wire write_1 = candidate_valid[1] & (|(candidate[1] & pending)) & ~read_busy[candidate_bank[1]];
+    wire       candidate_live_0 = candidate_valid[0] & (|(candidate[0] & pending));
+    wire       candidate_live_1 = candidate_valid[1] & (|(candidate[1] & pending));
+    wire [7:0] candidate_at_0 = candidate_live_0 ? (8'd1 << candidate_bank[0]) : 8'd0;
+    wire [7:0] candidate_at_1 = candidate_live_1 ? (8'd1 << candidate_bank[1]) : 8'd0;
+    wire [7:0] write_0_bank = candidate_at_0 & ~read_busy;
+    wire [7:0] write_1_bank = candidate_at_1 & ~read_busy;
+    wire       write_0 = |write_0_bank;
+    wire       write_1 = |write_1_bank;
 
     // FRESH WRITE
     // An entry created in the last cycle is not a candidate yet. It may still
     // take a bank that no lane read and no candidate uses, while fewer than
     // two candidates write, so the history still takes two a cycle at most.
-    wire [7:0] write_banks = (write_0 ? (8'd1 << candidate_bank[0]) : 8'd0) |
-                             (write_1 ? (8'd1 << candidate_bank[1]) : 8'd0);
+    wire [7:0] bank_open = ~read_busy & ~candidate_at_0 & ~candidate_at_1;
+    reg  [7:0] fresh_at [0:3];
     reg  [3:0] fresh_ok;
     integer    k;
 
     always @(*) begin
         for (k = 0; k < 4; k = k + 1) begin
-            fresh_ok[k] = (|(fresh[k*ENTRIES +: ENTRIES] & pending)) & ~read_busy[fresh_bank[k*3 +: 3]] &
-                          ~write_banks[fresh_bank[k*3 +: 3]];
+            fresh_at[k] = (|fresh[k*ENTRIES +: ENTRIES]) ? (8'd1 << fresh_bank[k*3 +: 3]) : 8'd0;
+            fresh_ok[k] = |(fresh_at[k] & bank_open);
         end
     end
 
-    wire [3:0]         fresh_pick = fresh_ok & ~(fresh_ok - 4'd1);
+    wire [3:0]         fresh_pick = {fresh_ok[3] & ~(|fresh_ok[2:0]), fresh_ok[2] & ~(|fresh_ok[1:0]),
+                                     fresh_ok[1] & ~fresh_ok[0], fresh_ok[0]};
     wire               write_2 = (|fresh_ok) & ~(write_0 & write_1);
     wire [ENTRIES-1:0] fresh_entry = ({ENTRIES{fresh_pick[0]}} & fresh[0 +: ENTRIES]) |
                                      ({ENTRIES{fresh_pick[1]}} & fresh[ENTRIES +: ENTRIES]) |
                                      ({ENTRIES{fresh_pick[2]}} & fresh[2*ENTRIES +: ENTRIES]) |
                                      ({ENTRIES{fresh_pick[3]}} & fresh[3*ENTRIES +: ENTRIES]);
-    wire [2:0]         fresh_write_bank = ({3{fresh_pick[0]}} & fresh_bank[2:0]) | ({3{fresh_pick[1]}} & fresh_bank[5:3]) |
-                                          ({3{fresh_pick[2]}} & fresh_bank[8:6]) | ({3{fresh_pick[3]}} & fresh_bank[11:9]);
+    wire [7:0]         write_2_bank = {8{~(write_0 & write_1)}} &
+                                      (({8{fresh_pick[0]}} & fresh_at[0]) | ({8{fresh_pick[1]}} & fresh_at[1]) |
+                                       ({8{fresh_pick[2]}} & fresh_at[2]) | ({8{fresh_pick[3]}} & fresh_at[3]));
 
     assign issue_0 = write_0 ? candidate[0] : (write_2 ? fresh_entry : {ENTRIES{1'b0}});
     assign issue_1 = write_1 ? candidate[1] : ((write_2 & write_0) ? fresh_entry : {ENTRIES{1'b0}});
 
     // NEXT CANDIDATES
     // Fresh entries wait a cycle before they can be candidates, which keeps
-    // the fresh pick off this path.
+    // the fresh pick off this path. The picks are formed for each outcome of
+    // the two candidate writes, and the writes only select among them.
     wire [ENTRIES-1:0] fresh_any = fresh[0 +: ENTRIES] | fresh[ENTRIES +: ENTRIES] | fresh[2*ENTRIES +: ENTRIES] |
                                    fresh[3*ENTRIES +: ENTRIES];
-    wire [ENTRIES-1:0] candidate_issue = (write_0 ? candidate[0] : {ENTRIES{1'b0}}) | (write_1 ? candidate[1] : {ENTRIES{1'b0}});
-    wire [ENTRIES-1:0] next_eligible = pending & ~candidate_issue & ~fresh_any;
+    wire [ENTRIES-1:0] settled = pending & ~fresh_any;
 
-    reg [ENTRIES-1:0] next_first;
-    reg [2:0]         next_first_bank;
-    reg               seen;
+    reg [ENTRIES-1:0] eligible [0:3];
+    reg [ENTRIES-1:0] first_pick [0:3];
+    reg [ENTRIES-1:0] other_bank [0:3];
+    reg [ENTRIES-1:0] second_pick [0:3];
+    reg [2:0]         first_bank [0:3];
+    reg [2:0]         second_bank [0:3];
+    integer           o;
     integer           e;
+    integer           j;
 
+    // Outcome o has candidate 0 written in bit 0 and candidate 1 in bit 1.
+    // The second pick compares banks entry by entry, so it does not wait
+    // for the bank of the first pick.
     always @(*) begin
-        seen = 1'b0;
-        next_first_bank = 3'd0;
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            next_first[e] = next_eligible[e] & ~seen;
-            seen = seen | next_eligible[e];
-            next_first_bank = next_first_bank | ({3{next_first[e]}} & entry_bank[e*3 +: 3]);
+        for (o = 0; o < 4; o = o + 1) begin
+            eligible[o] = settled & ~(o[0] ? candidate[0] : {ENTRIES{1'b0}}) & ~(o[1] ? candidate[1] : {ENTRIES{1'b0}});
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                first_pick[o][e] = eligible[o][e];
+                other_bank[o][e] = 1'b0;
+                for (j = 0; j < e; j = j + 1) begin
+                    first_pick[o][e] = first_pick[o][e] & ~eligible[o][j];
+                end
+            end
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                for (j = 0; j < ENTRIES; j = j + 1) begin
+                    other_bank[o][e] = other_bank[o][e] | (first_pick[o][j] & (entry_bank[j*3 +: 3] != entry_bank[e*3 +: 3]));
+                end
+            end
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                second_pick[o][e] = eligible[o][e] & other_bank[o][e];
+                for (j = 0; j < e; j = j + 1) begin
+                    second_pick[o][e] = second_pick[o][e] & ~(eligible[o][j] & other_bank[o][j]);
+                end
+            end
+            first_bank[o] = 3'd0;
+            second_bank[o] = 3'd0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                first_bank[o] = first_bank[o] | ({3{first_pick[o][e]}} & entry_bank[e*3 +: 3]);
+                second_bank[o] = second_bank[o] | ({3{second_pick[o][e]}} & entry_bank[e*3 +: 3]);
+            end
         end
     end
 
-    reg [ENTRIES-1:0] next_second;
-    reg [2:0]         next_second_bank;
-    reg               seen_other;
-
-    always @(*) begin
-        seen_other = 1'b0;
-        next_second_bank = 3'd0;
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            next_second[e] = next_eligible[e] & (entry_bank[e*3 +: 3] != next_first_bank) & ~seen_other;
-            seen_other = seen_other | (next_eligible[e] & (entry_bank[e*3 +: 3] != next_first_bank));
-            next_second_bank = next_second_bank | ({3{next_second[e]}} & entry_bank[e*3 +: 3]);
-        end
-    end
+    wire [1:0]         outcome = {write_1, write_0};
+    wire [ENTRIES-1:0] next_first = first_pick[outcome];
+    wire [ENTRIES-1:0] next_second = second_pick[outcome];
+    wire [2:0]         next_first_bank = first_bank[outcome];
+    wire [2:0]         next_second_bank = second_bank[outcome];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -135,43 +162,41 @@ module nat_ctx_arbiter #(
         candidate_bank[1] <= next_second_bank;
     end
 
-    // CANDIDATE DATA
-    reg [7:0]   write_0_row;
-    reg [3:0]   write_0_mask;
-    reg [127:0] write_0_word;
-    reg [7:0]   write_1_row;
-    reg [3:0]   write_1_mask;
-    reg [127:0] write_1_word;
-    reg [7:0]   write_2_row;
-    reg [3:0]   write_2_mask;
-    reg [127:0] write_2_word;
+    // WRITE DATA
+    // Each bank takes the data of the write that can reach it before the
+    // write is decided: its live candidate, else its first live fresh entry.
+    // Scrub entries always hold a zero word, so only lane entries need one.
+    reg [7:0]   candidate_row [0:1];
+    reg [3:0]   candidate_mask [0:1];
+    reg [127:0] candidate_word [0:1];
+    reg [7:0]   fresh_row [0:3];
+    reg [3:0]   fresh_mask [0:3];
+    reg [127:0] fresh_word [0:1];
+    integer     c;
 
     always @(*) begin
-        write_0_row = 8'd0;
-        write_0_mask = 4'd0;
-        write_0_word = 128'd0;
-        write_1_row = 8'd0;
-        write_1_mask = 4'd0;
-        write_1_word = 128'd0;
-        write_2_row = 8'd0;
-        write_2_mask = 4'd0;
-        write_2_word = 128'd0;
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            write_0_row = write_0_row | ({8{candidate[0][e]}} & entry_row[e*8 +: 8]);
-            write_0_mask = write_0_mask | ({4{candidate[0][e]}} & entry_mask[e*4 +: 4]);
-            write_0_word = write_0_word | ({128{candidate[0][e]}} & entry_word[e*128 +: 128]);
-            write_1_row = write_1_row | ({8{candidate[1][e]}} & entry_row[e*8 +: 8]);
-            write_1_mask = write_1_mask | ({4{candidate[1][e]}} & entry_mask[e*4 +: 4]);
-            write_1_word = write_1_word | ({128{candidate[1][e]}} & entry_word[e*128 +: 128]);
-            write_2_row = write_2_row | ({8{fresh_entry[e]}} & entry_row[e*8 +: 8]);
-            write_2_mask = write_2_mask | ({4{fresh_entry[e]}} & entry_mask[e*4 +: 4]);
-            write_2_word = write_2_word | ({128{fresh_entry[e]}} & entry_word[e*128 +: 128]);
+        for (c = 0; c < 2; c = c + 1) begin
+            candidate_row[c] = 8'd0;
+            candidate_mask[c] = 4'd0;
+            candidate_word[c] = 128'd0;
+            fresh_word[c] = 128'd0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                candidate_row[c] = candidate_row[c] | ({8{candidate[c][e]}} & entry_row[e*8 +: 8]);
+                candidate_mask[c] = candidate_mask[c] | ({4{candidate[c][e]}} & entry_mask[e*4 +: 4]);
+                candidate_word[c] = candidate_word[c] | ({128{candidate[c][e]}} & entry_word[e*128 +: 128]);
+                fresh_word[c] = fresh_word[c] | ({128{fresh[c*ENTRIES+e]}} & entry_word[e*128 +: 128]);
+            end
+        end
+        for (c = 0; c < 4; c = c + 1) begin
+            fresh_row[c] = 8'd0;
+            fresh_mask[c] = 4'd0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                fresh_row[c] = fresh_row[c] | ({8{fresh[c*ENTRIES+e]}} & entry_row[e*8 +: 8]);
+                fresh_mask[c] = fresh_mask[c] | ({4{fresh[c*ENTRIES+e]}} & entry_mask[e*4 +: 4]);
+            end
         end
     end
 
-    wire [7:0] write_0_bank = write_0 ? (8'd1 << candidate_bank[0]) : 8'd0;
-    wire [7:0] write_1_bank = write_1 ? (8'd1 << candidate_bank[1]) : 8'd0;
-    wire [7:0] write_2_bank = write_2 ? (8'd1 << fresh_write_bank) : 8'd0;
     // The scrubber keeps off every bank that a candidate or a fresh entry may
     // write, whether or not the write goes, to keep the write picks off its path.
     wire [7:0] fresh_banks = ((|fresh[0 +: ENTRIES]) ? (8'd1 << fresh_bank[2:0]) : 8'd0) |
@@ -196,42 +221,55 @@ module nat_ctx_arbiter #(
     assign scrub_issue_b = issue_b;
 
     // BANK REQUESTS
+    // Only one user reaches a bank in a cycle. Row and data of an idle bank
+    // are left to the write choice, since the macro ignores them.
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
-            wire sweep_here = sweep_active;
             wire lane_0_here = lane_0_bank[b];
             wire lane_1_here = lane_1_bank[b];
-            wire write_0_here = write_0_bank[b];
-            wire write_1_here = write_1_bank[b];
-            wire write_2_here = write_2_bank[b];
-            wire scrub_here = scrub_busy[b];
             wire read_here = lane_0_here | lane_1_here;
+            wire scrub_here = scrub_busy[b];
+            wire scrub_a_here = issue_a & (scrub_bank[2:0] == b);
+            wire write_here = write_0_bank[b] | write_1_bank[b] | write_2_bank[b];
+            wire any_read = sweep_active | read_here | scrub_here;
 
-            assign bank_scrub[b] = scrub_here;
-            // Only one user reaches a bank in a cycle.
-            wire any_read = sweep_here | read_here | scrub_here;
-            wire scrub_a_here = scrub_here & issue_a & (scrub_bank[2:0] == b);
-            wire scrub_b_here = scrub_here & ~scrub_a_here;
+            wire candidate_0_here = candidate_at_0[b];
+            wire candidate_1_here = candidate_at_1[b];
+            wire fresh_0_here = fresh_at[0][b];
+            wire fresh_1_here = fresh_at[1][b] & ~fresh_0_here;
+            wire fresh_2_here = fresh_at[2][b] & ~fresh_at[1][b] & ~fresh_0_here;
+            wire fresh_3_here = fresh_at[3][b] & ~fresh_at[2][b] & ~fresh_at[1][b] & ~fresh_0_here;
+            wire fresh_here = ~candidate_0_here & ~candidate_1_here;
 
-            wire [3:0] write_mask = ({4{write_0_here}} & write_0_mask) | ({4{write_1_here}} & write_1_mask) |
-                                    ({4{write_2_here}} & write_2_mask);
+            wire [7:0]   write_row = ({8{candidate_0_here}} & candidate_row[0]) |
+                                     ({8{candidate_1_here}} & candidate_row[1]) |
+                                     ({8{fresh_here & fresh_0_here}} & fresh_row[0]) |
+                                     ({8{fresh_here & fresh_1_here}} & fresh_row[1]) |
+                                     ({8{fresh_here & fresh_2_here}} & fresh_row[2]) |
+                                     ({8{fresh_here & fresh_3_here}} & fresh_row[3]);
+            wire [3:0]   write_mask = ({4{candidate_0_here}} & candidate_mask[0]) |
+                                      ({4{candidate_1_here}} & candidate_mask[1]) |
+                                      ({4{fresh_here & fresh_0_here}} & fresh_mask[0]) |
+                                      ({4{fresh_here & fresh_1_here}} & fresh_mask[1]) |
+                                      ({4{fresh_here & fresh_2_here}} & fresh_mask[2]) |
+                                      ({4{fresh_here & fresh_3_here}} & fresh_mask[3]);
+            wire [127:0] write_word = ({128{candidate_0_here}} & candidate_word[0]) |
+                                      ({128{candidate_1_here}} & candidate_word[1]) |
+                                      ({128{fresh_here & fresh_0_here}} & fresh_word[0]) |
+                                      ({128{fresh_here & fresh_1_here}} & fresh_word[1]);
+            wire [3:0]   write_enable = {4{write_here}} & write_mask;
 
-            assign bank_ce[b*4 +: 4] = {4{any_read}} | write_mask;
-            assign bank_we[b*4 +: 4] = {4{sweep_here}} | write_mask;
-            assign bank_row[b*8 +: 8] = ({8{sweep_here}} & sweep_row) |
-                                        ({8{lane_0_here}} & read_row[7:0]) |
-                                        ({8{lane_1_here}} & read_row[15:8]) |
-                                        ({8{write_0_here}} & write_0_row) |
-                                        ({8{write_1_here}} & write_1_row) |
-                                        ({8{write_2_here}} & write_2_row) |
-                                        ({8{scrub_a_here}} & scrub_row[7:0]) |
-                                        ({8{scrub_b_here}} & scrub_row[15:8]);
-            assign bank_data[b*128 +: 128] = ({128{lane_0_here}} & {40'd0, read_key[87:0]}) |
-                                             ({128{lane_1_here}} & {40'd0, read_key[175:88]}) |
-                                             ({128{write_0_here}} & write_0_word) |
-                                             ({128{write_1_here}} & write_1_word) |
-                                             ({128{write_2_here}} & write_2_word);
+            assign bank_ce[b*4 +: 4] = {4{any_read}} | write_enable;
+            assign bank_we[b*4 +: 4] = {4{sweep_active}} | write_enable;
+            assign bank_row[b*8 +: 8] = sweep_active ? sweep_row :
+                                        lane_0_here ? read_row[7:0] :
+                                        lane_1_here ? read_row[15:8] :
+                                        scrub_a_here ? scrub_row[7:0] :
+                                        scrub_here ? scrub_row[15:8] : write_row;
+            assign bank_data[b*128 +: 128] = lane_0_here ? {40'd0, read_key[87:0]} :
+                                             lane_1_here ? {40'd0, read_key[175:88]} :
+                                             sweep_active ? 128'd0 : write_word;
         end
     endgenerate
 

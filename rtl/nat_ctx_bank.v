@@ -6,7 +6,6 @@ module nat_ctx_bank #(
     input  wire                  rst_n,
     input  wire                  ce_block,
 
-    input  wire                  request_scrub,
     input  wire [3:0]            request_ce,
     input  wire [3:0]            request_we,
     input  wire [7:0]            request_row,
@@ -15,21 +14,19 @@ module nat_ctx_bank #(
     input  wire [7:0]            time_now,
     input  wire [7:0]            age_limit,
 
-    output wire [52:0]           digest,
+    output wire [175:0]          digest,         // hit, free, aged, aged pending, then fields per way
 
     input  wire [BIST_BUS_W-1:0] bist_bus,
     output wire [3:0]            bist_fail
 );
 
     // S3 REQUEST REGISTER
-    reg         scrub_s3;
     reg [3:0]   ce_s3;
     reg [3:0]   we_s3;
     reg [7:0]   row_s3;
     reg [127:0] data_s3;
 
     always @(posedge clk) begin
-        scrub_s3 <= request_scrub;
         ce_s3 <= request_ce;
         we_s3 <= request_we;
         row_s3 <= request_row;
@@ -87,59 +84,52 @@ module nat_ctx_bank #(
     );
 
     // S4 COMPARE
-    reg        scrub_s4;
+    // A context is live while its age lies in the window from time_now minus
+    // age_limit up to time_now. The window bounds are registered a cycle
+    // ahead, so the read data meets only two compares and no subtraction.
+    // The digest carries the state, age and payload of every way, and S5
+    // picks the fields.
     reg [87:0] key_s4;
     reg [7:0]  time_s4;
-    reg [7:0]  limit_s4;
+    reg [7:0]  oldest_s4;
+    reg        wrap_s4;
 
     always @(posedge clk) begin
-        scrub_s4 <= scrub_s3;
         key_s4 <= data_s3[87:0];
         time_s4 <= time_now;
-        limit_s4 <= age_limit;
+        oldest_s4 <= time_now - age_limit;
+        wrap_s4 <= age_limit > time_now;
     end
 
     wire [3:0]   hit;
     wire [3:0]   free;
     wire [3:0]   aged;
     wire [3:0]   aged_pending;
+    wire [159:0] fields;
 
     genvar way;
     generate
         for (way = 0; way < 4; way = way + 1) begin : g_compare
             wire [87:0] stored_key = read_data[way*128 +: 88];
             wire [1:0]  state = read_data[way*128+88 +: 2];
-            wire [7:0]  elapsed = time_s4 - read_data[way*128+90 +: 8];
+            wire [7:0]  age = read_data[way*128+90 +: 8];
+            wire        after_oldest = age >= oldest_s4;
+            wire        before_now = age <= time_s4;
+            wire        live = wrap_s4 ? (after_oldest | before_now) : (after_oldest & before_now);
 
             assign free[way] = state == 2'd0;
             assign hit[way] = ~free[way] & (stored_key == key_s4);
-            assign aged[way] = ~free[way] & (elapsed > limit_s4);
+            assign aged[way] = ~free[way] & ~live;
             assign aged_pending[way] = aged[way] & (state == 2'd1);
+            assign fields[way*40 +: 40] = read_data[way*128+88 +: 40];
         end
     endgenerate
 
-    // Lanes select their hit way. The scrubber selects the first aged
-    // pending context, whose park list it must hand to the release engine.
-    wire [3:0] candidates = scrub_s4 ? aged_pending : hit;
-    wire [3:0] select = candidates & ~(candidates - 4'd1);
-    wire [3:0] match = scrub_s4 ? (aged & ~aged_pending) : hit;
-    wire       more = (candidates & ~select) != 4'd0;
-
-    reg [127:0] selected_word;
-
-    always @(*) begin
-        selected_word = 128'd0;
-        if (select[0]) selected_word = selected_word | read_data[127:0];
-        if (select[1]) selected_word = selected_word | read_data[255:128];
-        if (select[2]) selected_word = selected_word | read_data[383:256];
-        if (select[3]) selected_word = selected_word | read_data[511:384];
-    end
-
     // DIGEST REGISTER
-    reg [52:0] digest_reg;
+    reg [175:0] digest_reg;
 
     always @(posedge clk) begin
-        digest_reg <= {more, selected_word[127:98], selected_word[97:90], selected_word[89:88], select, free, match};
+        digest_reg <= {fields, aged_pending, aged & ~aged_pending, free, hit};
     end
 
     assign digest = digest_reg;

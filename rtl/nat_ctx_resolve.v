@@ -9,7 +9,7 @@ module nat_ctx_resolve (
     input  wire [5:0]   s5_bank,
     input  wire [15:0]  s5_row,
     input  wire [175:0] s5_key,
-    input  wire [423:0] digest_bus,
+    input  wire [1407:0] digest_bus,     // per bank: hit, free, aged, aged pending, fields
     input  wire [7:0]   window_cover,
     input  wire [7:0]   window_hit,
     input  wire [7:0]   window_free,
@@ -84,7 +84,6 @@ module nat_ctx_resolve (
 
     localparam OP_INSERT = 2'd1;
     localparam OP_LOOKUP = 2'd2;
-    localparam STATE_FREE = 2'd0;
     localparam STATE_PENDING = 2'd1;
     localparam STATE_VALID = 2'd2;
     localparam XLAT_OWN = 4'h1;
@@ -106,16 +105,15 @@ module nat_ctx_resolve (
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_merge
             wire [2:0]  bank = s5_bank[s*3 +: 3];
-            wire [3:0]  digest_hit = digest_bus[bank*53 +: 4];
-            wire [3:0]  digest_free = digest_bus[bank*53+4 +: 4];
-            wire [39:0] digest_fields = digest_bus[bank*53+12 +: 40];
+            wire [3:0]  digest_hit = digest_bus[bank*176 +: 4];
+            wire [3:0]  digest_free = digest_bus[bank*176+4 +: 4];
             wire [3:0]  covered = window_cover[s*4 +: 4];
             wire [3:0]  merged_hit = (covered & window_hit[s*4 +: 4]) | (~covered & digest_hit);
             wire [3:0]  merged_free = (covered & window_free[s*4 +: 4]) | (~covered & digest_free);
             wire [39:0] way_fields [0:3];
 
             for (w = 0; w < 4; w = w + 1) begin : g_way
-                assign way_fields[w] = covered[w] ? window_fields[s*160+w*40 +: 40] : digest_fields;
+                assign way_fields[w] = covered[w] ? window_fields[s*160+w*40 +: 40] : digest_bus[bank*176+16+w*40 +: 40];
             end
 
             wire [39:0] fields = ({40{merged_hit[0]}} & way_fields[0]) | ({40{merged_hit[1]}} & way_fields[1]) |
@@ -202,40 +200,32 @@ module nat_ctx_resolve (
             wire         later_fragment = s6_later[s];
             wire [5:0]   own_pool = s6_own_pool[s*6 +: 6];
             wire [15:0]  own_port = s6_own_port[s*16 +: 16];
-            wire         follower = (s == 1) & s6_follow;
 
             // BYPASS OF LAST CYCLE
             wire        on_0 = previous_valid[0] & same_row[s][0];
             wire        on_1 = previous_valid[1] & same_row[s][1];
             wire [3:0]  by_0 = {4{on_0}} & previous_mask[0];
             wire [3:0]  by_1 = {4{on_1}} & previous_mask[1];
-            wire        used_0 = previous_word[0][89:88] != STATE_FREE;
-            wire        used_1 = previous_word[1][89:88] != STATE_FREE;
-            wire        key_0 = used_0 & same_key[s][0];
-            wire        key_1 = used_1 & same_key[s][1];
+
+            // A lane change always leaves a way valid or pending, never free,
+            // and its mask is never empty, so a key match alone selects it.
+            wire        key_0 = on_0 & same_key[s][0];
+            wire        key_1 = on_1 & same_key[s][1];
             wire [3:0]  by_hit = (by_0 & {4{key_0}}) | (by_1 & {4{key_1}});
-            wire [3:0]  by_free = (by_0 & {4{~used_0}}) | (by_1 & {4{~used_1}});
             wire [3:0]  by_cover = by_0 | by_1;
             wire [3:0]  own_hit = (by_cover & by_hit) | (~by_cover & r5_hit[s]);
-            wire [3:0]  own_free = (by_cover & by_free) | (~by_cover & r5_free[s]);
-            wire [39:0] own_fields = (|(by_0 & {4{key_0}})) ? previous_word[0][127:88] :
-                                     (|(by_1 & {4{key_1}})) ? previous_word[1][127:88] : r5_fields[s];
+            wire [3:0]  own_free = ~by_cover & r5_free[s];
+            wire [39:0] own_fields = key_0 ? previous_word[0][127:88] : (key_1 ? previous_word[1][127:88] : r5_fields[s]);
 
-            // A follower sees the change that lane 0 made this cycle
-            wire        lane_0_changed = (s == 1) & lane_0_change;
-            wire [3:0]  hit = (follower & lane_0_changed) ? change_mask[3:0] : own_hit;
-            wire [3:0]  free = (follower & lane_0_changed) ? (own_free & ~change_mask[3:0]) : own_free;
-            wire [39:0] fields = (follower & lane_0_changed) ? change_word[127:88] : own_fields;
-
-            wire        hit_any = |hit;
-            wire [1:0]  hit_state = fields[1:0];
-            wire [7:0]  hit_age = fields[9:2];
-            wire [21:0] payload = fields[31:10];
+            wire        hit_any = |own_hit;
+            wire [1:0]  hit_state = own_fields[1:0];
+            wire [7:0]  hit_age = own_fields[9:2];
+            wire [21:0] payload = own_fields[31:10];
             wire [6:0]  list_head = payload[6:0];
             wire [6:0]  list_tail = payload[13:7];
-            wire [3:0]  first_free = free & ~(free - 4'd1);
-            wire        room = |free;
-            wire [3:0]  way = hit_any ? hit : first_free;
+            wire [3:0]  first_free = own_free & ~(own_free - 4'd1);
+            wire        room = |own_free;
+            wire [3:0]  way = hit_any ? own_hit : first_free;
 
             // PARK ENTRY
             wire [6:0]  entry = slot_macro[s] ? candidate_1 : candidate_0;
@@ -265,40 +255,62 @@ module nat_ctx_resolve (
 
             wire         lane_change = insert_done | lookup_parks;
 
-            assign change_valid[s] = lane_change;
-            assign change_mask[s*4 +: 4] = way;
-            assign change_word[s*128 +: 128] = insert ? insert_word : park_word;
+            // STATUS
+            wire       table_free_xlat = has_xlat & ~later_fragment;
+            wire [3:0] own_status = insert ? (insert_done ? XLAT_OWN : DROP_NO_ROOM) :
+                                    lookup ? (lookup_valid ? XLAT_CONTEXT :
+                                              (lookup_append | lookup_create) ? (entry_ok ? 4'h0 : DROP_PARK_FULL) :
+                                              DROP_NO_ROOM) :
+                                    table_free_xlat ? XLAT_OWN : DROP_NO_XLAT;
+
+            // FOLLOWER AFTER A LANE 0 CHANGE
+            // A follower then hits the way that lane 0 wrote, valid after an
+            // insert and pending after a park. Its outcome is formed apart from
+            // lane 0's and only selected by it, to keep the lanes off one chain.
+            wire         lane_0_insert = s6_op[1:0] == OP_INSERT;
+            wire [6:0]   after_head = change_word[104:98];
+            wire [6:0]   after_tail = change_word[111:105];
+            wire [7:0]   after_age = change_word[97:90];
+            wire         after_valid = lookup & lane_0_insert;
+            wire         after_append = lookup & ~lane_0_insert;
+            wire         after_parks = after_append & entry_ok;
+            wire [29:0]  after_payload = lane_0_insert ? create_payload : {16'd0, entry, after_head};
+            wire [127:0] after_park_word = {after_payload, lane_0_insert ? time_now : after_age, STATE_PENDING, key};
+            wire [3:0]   after_status = insert ? XLAT_OWN :
+                                        lookup ? (after_valid ? XLAT_CONTEXT : (entry_ok ? 4'h0 : DROP_PARK_FULL)) :
+                                        table_free_xlat ? XLAT_OWN : DROP_NO_XLAT;
+            wire         after = (s == 1) & s6_follow & lane_0_change;
+
+            wire         parks = after ? after_parks : lookup_parks;
+            wire         valid_hit = after ? after_valid : lookup_valid;
+            wire [21:0]  valid_fields = after ? change_word[119:98] : payload;
+
+            assign change_valid[s] = after ? (insert | after_parks) : lane_change;
+            assign change_mask[s*4 +: 4] = after ? change_mask[3:0] : way;
+            assign change_word[s*128 +: 128] = insert ? insert_word : (after ? after_park_word : park_word);
 
             if (s == 0) begin : g_first_lane
                 assign lane_0_change = lane_change;
             end
 
             // PARKING, LINKS AND RELEASES
-            assign park_valid[s] = lookup_parks;
+            assign park_valid[s] = parks;
             assign park_index[s*7 +: 7] = entry;
-            assign link_valid[s] = lookup_parks & lookup_append;
-            assign link_address[s*7 +: 7] = list_tail;
+            assign link_valid[s] = after ? after_parks : (lookup_parks & lookup_append);
+            assign link_address[s*7 +: 7] = after ? after_tail : list_tail;
             assign link_data[s*7 +: 7] = entry;
-            assign push_valid[s] = insert_releases;
-            assign push_head[s*7 +: 7] = list_head;
-            assign push_tail[s*7 +: 7] = list_tail;
+            assign push_valid[s] = after ? (insert & ~lane_0_insert) : insert_releases;
+            assign push_head[s*7 +: 7] = after ? after_head : list_head;
+            assign push_tail[s*7 +: 7] = after ? after_tail : list_tail;
             assign push_aged[s] = 1'b0;
             assign push_pool[s*6 +: 6] = own_pool;
             assign push_port[s*16 +: 16] = own_port;
 
-            // STATUS
-            wire       table_free_xlat = has_xlat & ~later_fragment;
-
-            assign lane_status[s] = insert ? (insert_done ? XLAT_OWN : DROP_NO_ROOM) :
-                                    lookup ? (lookup_valid ? XLAT_CONTEXT :
-                                              (lookup_append | lookup_create) ? (entry_ok ? 4'h0 : DROP_PARK_FULL) :
-                                              DROP_NO_ROOM) :
-                                    table_free_xlat ? XLAT_OWN : DROP_NO_XLAT;
-
-            assign leave[s] = s6_present[s] & ~lookup_parks;
+            assign lane_status[s] = after ? after_status : own_status;
+            assign leave[s] = s6_present[s] & ~parks;
             assign status[s*4 +: 4] = lane_status[s];
-            assign pool[s*6 +: 6] = lookup_valid ? payload[5:0] : own_pool;
-            assign port[s*16 +: 16] = lookup_valid ? payload[21:6] : own_port;
+            assign pool[s*6 +: 6] = valid_hit ? valid_fields[5:0] : own_pool;
+            assign port[s*16 +: 16] = valid_hit ? valid_fields[21:6] : own_port;
             assign xlat[s] = (lane_status[s] == XLAT_OWN) | (lane_status[s] == XLAT_CONTEXT);
             assign l4[s] = lane_status[s] == XLAT_OWN;
             assign s6_release[s] = r5_claim[s];
@@ -330,6 +342,17 @@ module nat_ctx_resolve (
             wire [2:0]  bank = s5_scrub_bank[s*3 +: 3];
             wire [7:0]  row = s5_scrub_row[s*8 +: 8];
 
+            wire [3:0] aged_valid = digest_bus[bank*176+8 +: 4];
+            wire [3:0] aged_pending = digest_bus[bank*176+12 +: 4];
+
+            // The first aged pending context hands its list to the release engine
+            wire [3:0] select = {aged_pending[3] & ~(|aged_pending[2:0]), aged_pending[2] & ~(|aged_pending[1:0]),
+                                 aged_pending[1] & ~aged_pending[0], aged_pending[0]};
+            wire [6:0] head = ({7{select[0]}} & digest_bus[bank*176+26 +: 7]) | ({7{select[1]}} & digest_bus[bank*176+66 +: 7]) |
+                              ({7{select[2]}} & digest_bus[bank*176+106 +: 7]) | ({7{select[3]}} & digest_bus[bank*176+146 +: 7]);
+            wire [6:0] tail = ({7{select[0]}} & digest_bus[bank*176+33 +: 7]) | ({7{select[1]}} & digest_bus[bank*176+73 +: 7]) |
+                              ({7{select[2]}} & digest_bus[bank*176+113 +: 7]) | ({7{select[3]}} & digest_bus[bank*176+153 +: 7]);
+
             reg     in_flight;
             integer f;
 
@@ -341,11 +364,11 @@ module nat_ctx_resolve (
             end
 
             always @(posedge clk) begin
-                r5_scrub_free[s] <= digest_bus[bank*53 +: 4];
-                r5_scrub_select[s] <= digest_bus[bank*53+8 +: 4];
-                r5_scrub_more[s] <= digest_bus[bank*53+52];
-                r5_scrub_head[s] <= digest_bus[bank*53+22 +: 7];
-                r5_scrub_tail[s] <= digest_bus[bank*53+29 +: 7];
+                r5_scrub_free[s] <= aged_valid;
+                r5_scrub_select[s] <= select;
+                r5_scrub_more[s] <= (aged_pending & ~select) != 4'd0;
+                r5_scrub_head[s] <= head;
+                r5_scrub_tail[s] <= tail;
                 r5_scrub_busy[s] <= in_flight | scrub_row_busy[s];
                 r5_scrub_same[s][0] <= (s6_bank[2:0] == bank) & (s6_row[7:0] == row);
                 r5_scrub_same[s][1] <= (s6_bank[5:3] == bank) & (s6_row[15:8] == row);

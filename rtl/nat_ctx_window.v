@@ -127,24 +127,90 @@ module nat_ctx_window #(
     // only enables the load.
     reg [ENTRIES-1:0] free_rank [0:3];
     reg [ENTRIES-1:0] free_now;
-    reg [3:0]         free_before;
     integer           e;
-    integer           j;
     integer           r;
 
-    // Each entry counts the free entries below it on its own, so the ranks
-    // come from parallel counts instead of one chain.
+    // Ranks are one-hot counts, saturated at four, formed within groups of
+    // four entries and offset by the groups below, so no adder sits on the
+    // path to the state and entry loads.
+    localparam GROUPS = ENTRIES / 4;
+
+    function [4:0] count_four;
+        input [3:0] bits;
+        begin
+            count_four[0] = bits == 4'b0000;
+            count_four[1] = (bits == 4'b0001) | (bits == 4'b0010) | (bits == 4'b0100) | (bits == 4'b1000);
+            count_four[3] = (bits == 4'b0111) | (bits == 4'b1011) | (bits == 4'b1101) | (bits == 4'b1110);
+            count_four[4] = bits == 4'b1111;
+            count_four[2] = ~(count_four[0] | count_four[1] | count_four[3] | count_four[4]);
+        end
+    endfunction
+
+    function [4:0] add_counts;
+        input [4:0] first;
+        input [4:0] second;
+        integer x;
+        integer y;
+        begin
+            add_counts = 5'd0;
+            for (x = 0; x < 5; x = x + 1) begin
+                for (y = 0; y < 5; y = y + 1) begin
+                    if (x + y < 4) begin
+                        add_counts[x+y] = add_counts[x+y] | (first[x] & second[y]);
+                    end else begin
+                        add_counts[4] = add_counts[4] | (first[x] & second[y]);
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function [3:0] add_low;
+        input [4:0] first;
+        input [4:0] second;
+        integer x;
+        integer y;
+        begin
+            add_low = 4'd0;
+            for (x = 0; x < 4; x = x + 1) begin
+                for (y = 0; x + y < 4; y = y + 1) begin
+                    add_low[x+y] = add_low[x+y] | (first[x] & second[y]);
+                end
+            end
+        end
+    endfunction
+
+    // Rank of every free entry, four one-hot bits an entry
+    function [ENTRIES*4-1:0] rank_all;
+        input [ENTRIES-1:0] free;
+        reg   [4:0] offset;
+        reg   [3:0] below;
+        integer     group;
+        integer     place;
+        begin
+            offset = 5'b00001;
+            for (group = 0; group < GROUPS; group = group + 1) begin
+                for (place = 0; place < 4; place = place + 1) begin
+                    below = add_low(offset, count_four(free[group*4 +: 4] & ((4'd1 << place) - 4'd1)));
+                    rank_all[(group*4+place)*4 +: 4] = {4{free[group*4+place]}} & below;
+                end
+                offset = add_counts(offset, count_four(free[group*4 +: 4]));
+            end
+        end
+    endfunction
+
     always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
             free_now[e] = state[e] == FREE;
         end
+    end
+
+    wire [ENTRIES*4-1:0] rank_now = rank_all(free_now);
+
+    always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
-            free_before = 4'd0;
-            for (j = 0; j < e; j = j + 1) begin
-                free_before = free_before + {3'd0, free_now[j]};
-            end
             for (r = 0; r < 4; r = r + 1) begin
-                free_rank[r][e] = free_now[e] & (free_before == r[3:0]);
+                free_rank[r][e] = rank_now[e*4+r];
             end
         end
     end
@@ -153,27 +219,35 @@ module nat_ctx_window #(
     wire [1:0] rank_2 = {1'b0, may_create[0]} + {1'b0, may_create[1]};
     wire [1:0] rank_3 = {1'b0, may_create[0]} + {1'b0, may_create[1]} + {1'b0, may_create[2]};
 
-    // Free entries take the data of the creation that may land there in any
-    // case, since a free entry holds nothing, and only the state waits for
-    // the late change valid.
+    // Only the state waits for the late change valid.
     wire [ENTRIES-1:0] target_0 = may_create[0] ? free_rank[0] : {ENTRIES{1'b0}};
     wire [ENTRIES-1:0] target_1 = may_create[1] ? free_rank[rank_1] : {ENTRIES{1'b0}};
     wire [ENTRIES-1:0] target_2 = may_create[2] ? free_rank[rank_2] : {ENTRIES{1'b0}};
     wire [ENTRIES-1:0] target_3 = may_create[3] ? free_rank[rank_3] : {ENTRIES{1'b0}};
-    wire [ENTRIES-1:0] targeted = target_0 | target_1 | target_2 | target_3;
     wire [ENTRIES-1:0] allocated = ({ENTRIES{create_valid[0]}} & target_0) | ({ENTRIES{create_valid[1]}} & target_1) |
                                    ({ENTRIES{create_valid[2]}} & target_2) | ({ENTRIES{create_valid[3]}} & target_3);
 
     // FRESH ENTRIES
-    // The arbiter may write an entry in the cycle after its creation.
+    // The arbiter may write an entry in the cycle after its creation. A fresh
+    // entry is always pending then, so the arbiter needs no state check.
     reg [ENTRIES-1:0] fresh_reg [0:3];
     reg [2:0]         fresh_bank_reg [0:3];
 
     always @(posedge clk) begin
-        fresh_reg[0] <= {ENTRIES{create_valid[0]}} & target_0;
-        fresh_reg[1] <= {ENTRIES{create_valid[1]}} & target_1;
-        fresh_reg[2] <= {ENTRIES{create_valid[2]}} & target_2;
-        fresh_reg[3] <= {ENTRIES{create_valid[3]}} & target_3;
+        if (!rst_n) begin
+            fresh_reg[0] <= {ENTRIES{1'b0}};
+            fresh_reg[1] <= {ENTRIES{1'b0}};
+            fresh_reg[2] <= {ENTRIES{1'b0}};
+            fresh_reg[3] <= {ENTRIES{1'b0}};
+        end else begin
+            fresh_reg[0] <= {ENTRIES{create_valid[0]}} & target_0;
+            fresh_reg[1] <= {ENTRIES{create_valid[1]}} & target_1;
+            fresh_reg[2] <= {ENTRIES{create_valid[2]}} & target_2;
+            fresh_reg[3] <= {ENTRIES{create_valid[3]}} & target_3;
+        end
+    end
+
+    always @(posedge clk) begin
         fresh_bank_reg[0] <= create_bank[2:0];
         fresh_bank_reg[1] <= create_bank[5:3];
         fresh_bank_reg[2] <= create_bank[8:6];
@@ -213,16 +287,54 @@ module nat_ctx_window #(
         for (e = 0; e < ENTRIES; e = e + 1) begin
             land_bank[0] = land_bank[0] | ({3{land_0[e]}} & bank_reg[e]);
             land_row[0] = land_row[0] | ({8{land_0[e]}} & row_reg[e]);
-            land_mask[0] = land_mask[0] | ({4{land_0[e]}} & mask_next[e*4 +: 4]);
+            land_mask[0] = land_mask[0] | ({4{land_0[e]}} & mask_reg[e]);
             land_word[0] = land_word[0] | ({128{land_0[e]}} & word_reg[e]);
             land_bank[1] = land_bank[1] | ({3{land_1[e]}} & bank_reg[e]);
             land_row[1] = land_row[1] | ({8{land_1[e]}} & row_reg[e]);
-            land_mask[1] = land_mask[1] | ({4{land_1[e]}} & mask_next[e*4 +: 4]);
+            land_mask[1] = land_mask[1] | ({4{land_1[e]}} & mask_reg[e]);
             land_word[1] = land_word[1] | ({128{land_1[e]}} & word_reg[e]);
         end
     end
 
+    // The landing entries meet this cycle's changes on their own, so the
+    // late changes do not pass the landing select.
+    reg [3:0] land_kept [0:1];
+    integer   l;
+    integer   c;
+
+    always @(*) begin
+        for (l = 0; l < 2; l = l + 1) begin
+            land_kept[l] = land_mask[l];
+            for (c = 0; c < 4; c = c + 1) begin
+                if (create_valid[c] & (land_bank[l] == create_bank[c*3 +: 3]) & (land_row[l] == create_row[c*8 +: 8])) begin
+                    land_kept[l] = land_kept[l] & ~create_mask[c*4 +: 4];
+                end
+            end
+        end
+    end
+
     // ENTRY UPDATE
+    // A copy of the free flags drives the wide entry loads, so that the
+    // state path does not carry their fan-out.
+    reg [ENTRIES-1:0] free_copy;
+    reg [ENTRIES-1:0] free_next;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            free_next[e] = ~allocated[e] & ((state[e] == FREE) | (state[e] == ISSUED) |
+                                            ((state[e] == PENDING) & ~issue_0[e] & ~issue_1[e] &
+                                             (mask_next[e*4 +: 4] == 4'd0)));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            free_copy <= {ENTRIES{1'b1}};
+        end else begin
+            free_copy <= free_next;
+        end
+    end
+
     always @(posedge clk) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
             if (!rst_n) begin
@@ -241,17 +353,49 @@ module nat_ctx_window #(
         end
     end
 
+    // Every free entry loads the creation of its own rank, if there is one,
+    // because a free entry is never read. The late creation data then meets
+    // a select that depends on registers only.
+    reg [1:0]   rank [0:3];
+    reg [2:0]   rank_bank [0:3];
+    reg [7:0]   rank_row [0:3];
+    reg [3:0]   rank_mask [0:3];
+    reg [127:0] rank_word [0:3];
+
+    always @(*) begin
+        rank[0] = 2'd0;
+        rank[1] = rank_1;
+        rank[2] = rank_2;
+        rank[3] = rank_3;
+        for (r = 0; r < 4; r = r + 1) begin
+            rank_bank[r] = 3'd0;
+            rank_row[r] = 8'd0;
+            rank_mask[r] = 4'd0;
+            rank_word[r] = 128'd0;
+            for (c = 0; c < 4; c = c + 1) begin
+                if (may_create[c] & (rank[c] == r[1:0])) begin
+                    rank_bank[r] = rank_bank[r] | create_bank[c*3 +: 3];
+                    rank_row[r] = rank_row[r] | create_row[c*8 +: 8];
+                    rank_mask[r] = rank_mask[r] | create_mask[c*4 +: 4];
+                    rank_word[r] = rank_word[r] | create_word[c*128 +: 128];
+                end
+            end
+        end
+    end
+
+    wire [ENTRIES*4-1:0] rank_load = rank_all(free_copy);
+
     always @(posedge clk) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
-            if (targeted[e]) begin
-                bank_reg[e] <= ({3{target_0[e]}} & create_bank[2:0]) | ({3{target_1[e]}} & create_bank[5:3]) |
-                               ({3{target_2[e]}} & create_bank[8:6]) | ({3{target_3[e]}} & create_bank[11:9]);
-                row_reg[e] <= ({8{target_0[e]}} & create_row[7:0]) | ({8{target_1[e]}} & create_row[15:8]) |
-                              ({8{target_2[e]}} & create_row[23:16]) | ({8{target_3[e]}} & create_row[31:24]);
-                mask_reg[e] <= ({4{target_0[e]}} & create_mask[3:0]) | ({4{target_1[e]}} & create_mask[7:4]) |
-                               ({4{target_2[e]}} & create_mask[11:8]) | ({4{target_3[e]}} & create_mask[15:12]);
-                word_reg[e] <= ({128{target_0[e]}} & create_word[127:0]) | ({128{target_1[e]}} & create_word[255:128]) |
-                               ({128{target_2[e]}} & create_word[383:256]) | ({128{target_3[e]}} & create_word[511:384]);
+            if (free_copy[e]) begin
+                bank_reg[e] <= ({3{rank_load[e*4]}} & rank_bank[0]) | ({3{rank_load[e*4+1]}} & rank_bank[1]) |
+                               ({3{rank_load[e*4+2]}} & rank_bank[2]) | ({3{rank_load[e*4+3]}} & rank_bank[3]);
+                row_reg[e] <= ({8{rank_load[e*4]}} & rank_row[0]) | ({8{rank_load[e*4+1]}} & rank_row[1]) |
+                              ({8{rank_load[e*4+2]}} & rank_row[2]) | ({8{rank_load[e*4+3]}} & rank_row[3]);
+                mask_reg[e] <= ({4{rank_load[e*4]}} & rank_mask[0]) | ({4{rank_load[e*4+1]}} & rank_mask[1]) |
+                               ({4{rank_load[e*4+2]}} & rank_mask[2]) | ({4{rank_load[e*4+3]}} & rank_mask[3]);
+                word_reg[e] <= ({128{rank_load[e*4]}} & rank_word[0]) | ({128{rank_load[e*4+1]}} & rank_word[1]) |
+                               ({128{rank_load[e*4+2]}} & rank_word[2]) | ({128{rank_load[e*4+3]}} & rank_word[3]);
             end else begin
                 mask_reg[e] <= mask_next[e*4 +: 4];
             end
@@ -282,8 +426,8 @@ module nat_ctx_window #(
         history_row[1] <= land_row[1];
         history_row[2] <= history_row[0];
         history_row[3] <= history_row[1];
-        history_mask[0] <= land_mask[0];
-        history_mask[1] <= land_mask[1];
+        history_mask[0] <= land_kept[0];
+        history_mask[1] <= land_kept[1];
         history_mask[2] <= mask_next[ENTRIES*4 +: 4];
         history_mask[3] <= mask_next[(ENTRIES+1)*4 +: 4];
         history_word[0] <= land_word[0];

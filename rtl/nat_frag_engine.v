@@ -318,7 +318,6 @@ module nat_frag_engine #(
     wire [15:0] revisit_row;
     wire [5:0]    scrub_bank;
     wire [15:0]   scrub_row;
-    wire [7:0]    bank_scrub;
     wire [31:0]   bank_ce;
     wire [31:0]   bank_we;
     wire [63:0]   bank_row;
@@ -372,7 +371,6 @@ module nat_frag_engine #(
         .scrub_row       (scrub_row),
         .scrub_issue_a   (scrub_issue_a),
         .scrub_issue_b   (scrub_issue_b),
-        .bank_scrub      (bank_scrub),
         .bank_ce         (bank_ce),
         .bank_we         (bank_we),
         .bank_row        (bank_row),
@@ -380,7 +378,7 @@ module nat_frag_engine #(
     );
 
     // S3 AND S4 BANKS
-    wire [423:0] digest_bus;
+    wire [1407:0] digest_bus;
     wire [31:0]  bank_fail;
 
     nat_ctx_bank #(
@@ -389,7 +387,6 @@ module nat_frag_engine #(
         .clk           (clk),
         .rst_n         (rst_n),
         .ce_block      (ce_block),
-        .request_scrub (bank_scrub),
         .request_ce    (bank_ce),
         .request_we    (bank_we),
         .request_row   (bank_row),

@@ -72,11 +72,14 @@ module nat_park_buffer #(
                 end
             end
 
+            // The slot at the give pointer lies outside the free entries unless
+            // all are free, so it takes the read index in every cycle and only
+            // the pointer waits for the late read valid.
             always @(posedge clk) begin
                 for (k = 0; k < 64; k = k + 1) begin
                     if (!rst_n) begin
                         ring[k] <= k[5:0];
-                    end else if (given & (give_pointer == k[5:0])) begin
+                    end else if ((give_pointer == k[5:0]) & (count != 7'd64)) begin
                         ring[k] <= read_index[5:0];
                     end
                 end

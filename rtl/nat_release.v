@@ -217,7 +217,12 @@ module nat_release (
     assign emit[1] = slot_free[1] & (slot_free[0] ? next_ready : head_ready);
 
     wire [1:0] slot_1_index = slot_free[0] ? next_index : head_index;
-    wire [1:0] emitted = {1'b0, emit[0]} + {1'b0, emit[1]};
+
+    // Counts for every number of emitted fragments are formed ahead, so the
+    // late emit only selects.
+    wire       emit_one = emit[0] ^ emit[1];
+    wire       emit_two = emit[0] & emit[1];
+    wire [2:0] fill_in = stage_fill + {2'd0, return_valid[1]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -225,11 +230,11 @@ module nat_release (
             stage_write <= 2'd0;
             stage_fill <= 3'd0;
         end else begin
-            stage_read <= stage_read + emitted;
+            stage_read <= emit_two ? stage_read + 2'd2 : (emit_one ? next_index : stage_read);
             if (return_valid[1]) begin
                 stage_write <= stage_write + 2'd1;
             end
-            stage_fill <= stage_fill + {2'd0, return_valid[1]} - {1'b0, emitted};
+            stage_fill <= emit_two ? fill_in - 3'd2 : (emit_one ? fill_in - 3'd1 : fill_in);
         end
     end
 

@@ -19,21 +19,32 @@ module nat_rewrite (
     localparam [7:0] PROTO_TCP  = 8'd6;
     localparam [7:0] PROTO_UDP  = 8'd17;
 
-    // One's complement fold of a binary sum, with the end-around carry done
-    // by carry select. The result lies in 1 to 0xFFFF, or in 0 to 0xFFFE with
-    // zero_low set; the latter turns a UDP result of zero into all ones once
-    // inverted, because zero would read as no checksum.
-    function [15:0] fold;
-        input [19:0] sum;
-        input        zero_low;
-        reg   [16:0] low;
-        reg   [16:0] low_plus_one;
-        reg          wrap;
+    // Checksum words are added in one's complement, modulo 0xFFFF. A carry
+    // out of bit 15 weighs 2^16, which is 1 modulo 0xFFFF, so the carry-save
+    // adder below rotates its carry word instead of widening it, and the sum
+    // stays in two 16-bit words until the end-around adder in S8.
+    function [31:0] carry_save;
+        input [15:0] first;
+        input [15:0] second;
+        input [15:0] third;
+        reg   [15:0] carry;
         begin
-            low = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-            low_plus_one = {1'b0, sum[15:0]} + {13'd0, sum[19:16]} + 17'd1;
-            wrap = zero_low ? low_plus_one[16] : low[16];
-            fold = wrap ? low_plus_one[15:0] : low[15:0];
+            carry = (first & second) | (first & third) | (second & third);
+            carry_save = {first ^ second ^ third, carry[14:0], carry[15]};
+        end
+    endfunction
+
+    // End-around carry by carry select. The result is zero only when both
+    // words are zero, as with a folded binary sum.
+    function [15:0] end_around_add;
+        input [15:0] left;
+        input [15:0] right;
+        reg   [16:0] plain;
+        reg   [15:0] plus_one;
+        begin
+            plain = {1'b0, left} + {1'b0, right};
+            plus_one = left + right + 16'd1;
+            end_around_add = plain[16] ? plus_one : plain[15:0];
         end
     endfunction
 
@@ -50,18 +61,18 @@ module nat_rewrite (
     wire l4_known = is_tcp | is_udp | is_icmp;
     wire pseudo = is_tcp | is_udp;
 
-    // S7 PARTIAL SUMS
-    // Every term that does not depend on the pool entry is added here, as
-    // plain binary sums. Both L4 sums are kept, so that the protocol decode
-    // stays off the adders.
-    wire [16:0] old_src_sum = {1'b0, ~old_src[31:16]} + {1'b0, ~old_src[15:0]};
-    wire [17:0] ip_partial = {2'b00, ~old_ip_csum} + {1'b0, old_src_sum};
-    wire [17:0] l4_plain_partial = {2'b00, ~old_l4_csum} + {2'b00, ~old_sport} + {2'b00, r6_port};
-    wire [18:0] l4_pseudo_partial = {3'b000, ~old_l4_csum} + {3'b000, ~old_sport} + {3'b000, r6_port} + {2'b00, old_src_sum};
+    // S7 CARRY-SAVE SUMS
+    // The terms known from R6 are reduced while the pool entry is read, so
+    // that only two carry-save levels follow the pool read.
+    wire [31:0] ip_early = carry_save(~old_ip_csum, ~old_src[31:16], ~old_src[15:0]);
+    wire [31:0] ip_high = carry_save(ip_early[31:16], ip_early[15:0], pool_data[31:16]);
+    wire [31:0] ip_words = carry_save(ip_high[31:16], ip_high[15:0], pool_data[15:0]);
 
-    // The new address is added up behind the pool read, which leaves S8
-    // with two-term sums.
-    wire [16:0] new_src_sum = {1'b0, pool_data[31:16]} + {1'b0, pool_data[15:0]};
+    wire [31:0] l4_plain_words = carry_save(~old_l4_csum, ~old_sport, r6_port);
+    wire [31:0] l4_src_high = carry_save(l4_plain_words[31:16], l4_plain_words[15:0], ~old_src[31:16]);
+    wire [31:0] l4_early = carry_save(l4_src_high[31:16], l4_src_high[15:0], ~old_src[15:0]);
+    wire [31:0] l4_high = carry_save(l4_early[31:16], l4_early[15:0], pool_data[31:16]);
+    wire [31:0] l4_pseudo_words = carry_save(l4_high[31:16], l4_high[15:0], pool_data[15:0]);
 
     // R7 CONTROL
     reg r7_valid;
@@ -86,11 +97,10 @@ module nat_rewrite (
 
     reg [255:0] r7_desc;
     reg [31:0]  r7_address;
-    reg [16:0]  r7_address_sum;
     reg [15:0]  r7_port;
-    reg [17:0]  r7_ip_partial;
-    reg [17:0]  r7_l4_plain_partial;
-    reg [18:0]  r7_l4_pseudo_partial;
+    reg [31:0]  r7_ip_words;
+    reg [31:0]  r7_l4_plain_words;
+    reg [31:0]  r7_l4_pseudo_words;
     reg         r7_xlat;
     reg         r7_l4_rewrite;
     reg         r7_pseudo;
@@ -100,11 +110,10 @@ module nat_rewrite (
     always @(posedge r7_clk) begin
         r7_desc <= r6_desc;
         r7_address <= pool_data;
-        r7_address_sum <= new_src_sum;
         r7_port <= r6_port;
-        r7_ip_partial <= ip_partial;
-        r7_l4_plain_partial <= l4_plain_partial;
-        r7_l4_pseudo_partial <= l4_pseudo_partial;
+        r7_ip_words <= ip_words;
+        r7_l4_plain_words <= l4_plain_words;
+        r7_l4_pseudo_words <= l4_pseudo_words;
         r7_xlat <= r6_xlat;
         r7_l4_rewrite <= r6_xlat & r6_l4 & l4_known;
         r7_pseudo <= pseudo;
@@ -113,12 +122,18 @@ module nat_rewrite (
     end
 
     // S8 CHECKSUMS
-    wire [19:0] ip_total = {2'b00, r7_ip_partial} + {3'b000, r7_address_sum};
-    wire [19:0] l4_pseudo_total = {1'b0, r7_l4_pseudo_partial} + {3'b000, r7_address_sum};
-    wire [19:0] l4_total = r7_pseudo ? l4_pseudo_total : {2'b00, r7_l4_plain_partial};
+    wire [15:0] new_ip_csum = ~end_around_add(r7_ip_words[31:16], r7_ip_words[15:0]);
 
-    wire [15:0] new_ip_csum = ~fold(ip_total, 1'b0);
-    wire [15:0] new_l4_csum = ~fold(l4_total, r7_udp);
+    wire [31:0] l4_words = r7_pseudo ? r7_l4_pseudo_words : r7_l4_plain_words;
+    wire [15:0] l4_result = ~end_around_add(l4_words[31:16], l4_words[15:0]);
+
+    // A UDP result of zero would read as no checksum, so it is sent as all
+    // ones. Zero comes out exactly when the two words add up to 0xFFFF or
+    // 0x1FFFE, which is found beside the adder.
+    wire l4_words_complement = &(l4_words[31:16] ^ l4_words[15:0]);
+    wire l4_words_all_ones = &l4_words;
+    wire udp_zero_result = r7_udp & (l4_words_complement | l4_words_all_ones);
+    wire [15:0] new_l4_csum = udp_zero_result ? 16'hFFFF : l4_result;
 
     // S8 FIELD SWAP
     wire        rewrite_l4_csum = r7_l4_rewrite & ~r7_udp_no_csum;

@@ -61,17 +61,6 @@ module nat_scrubber (
     wire [REVISITS-1:0] take_0 = request[0] ? slot_0 : {REVISITS{1'b0}};
     wire [REVISITS-1:0] take_1 = request[1] ? (request[0] ? slot_1 : slot_0) : {REVISITS{1'b0}};
 
-    reg [10:0] chosen_place;
-
-    always @(*) begin
-        chosen_place = 11'd0;
-        for (r = 0; r < REVISITS; r = r + 1) begin
-            if (chosen[r]) begin
-                chosen_place = place[r];
-            end
-        end
-    end
-
     always @(posedge clk) begin
         for (r = 0; r < REVISITS; r = r + 1) begin
             if (!rst_n) begin
@@ -104,8 +93,6 @@ module nat_scrubber (
     // place of A for one visit.
     reg  [9:0]  pointer_a;
     reg  [9:0]  pointer_b;
-    wire [10:0] a_place = revisit_ready ? chosen_place : {pointer_a[9:2], pointer_a[1:0], 1'b0};
-    wire [10:0] b_place = {pointer_b[9:2], pointer_b[1:0], 1'b1};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -121,8 +108,57 @@ module nat_scrubber (
         end
     end
 
+    // REGISTERED CANDIDATES
+    // The places offered next cycle are formed from the next state for both
+    // outcomes of the A visit, so the arbiter sees registers only.
+    reg  [REVISITS-1:0] due;
+    reg  [10:0]         place_next [0:REVISITS-1];
+    integer             n;
+
+    always @(*) begin
+        for (n = 0; n < REVISITS; n = n + 1) begin
+            due[n] = waiting[n] & ~take_0[n] & ~take_1[n] & (delay[n] <= 4'd1);
+            place_next[n] = take_0[n] ? {request_row[7:0], request_bank[2:0]} :
+                            take_1[n] ? {request_row[15:8], request_bank[5:3]} : place[n];
+        end
+    end
+
+    wire [REVISITS-1:0] due_issued = due & ~chosen;
+    wire [REVISITS-1:0] due_first = due & ~(due - 1'b1);
+    wire [REVISITS-1:0] due_issued_first = due_issued & ~(due_issued - 1'b1);
+
+    reg [10:0] due_place;
+    reg [10:0] due_issued_place;
+
+    always @(*) begin
+        due_place = 11'd0;
+        due_issued_place = 11'd0;
+        for (n = 0; n < REVISITS; n = n + 1) begin
+            due_place = due_place | ({11{due_first[n]}} & place_next[n]);
+            due_issued_place = due_issued_place | ({11{due_issued_first[n]}} & place_next[n]);
+        end
+    end
+
+    wire [9:0]  pointer_a_step = pointer_a + 10'd1;
+    wire [9:0]  pointer_b_next = issued_b ? pointer_b + 10'd1 : pointer_b;
+    wire [10:0] a_place_kept = (|due) ? due_place : {pointer_a, 1'b0};
+    wire [10:0] a_place_issued = (|due_issued) ? due_issued_place :
+                                 {revisit_ready ? pointer_a : pointer_a_step, 1'b0};
+    reg  [10:0] a_offer;
+    reg  [10:0] b_offer;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_offer <= 11'd0;
+            b_offer <= 11'd1;
+        end else begin
+            a_offer <= issued_a ? a_place_issued : a_place_kept;
+            b_offer <= {pointer_b_next, 1'b1};
+        end
+    end
+
     assign allow = enable;
-    assign candidate_bank = {b_place[2:0], a_place[2:0]};
-    assign candidate_row = {b_place[10:3], a_place[10:3]};
+    assign candidate_bank = {b_offer[2:0], a_offer[2:0]};
+    assign candidate_row = {b_offer[10:3], a_offer[10:3]};
 
 endmodule
