@@ -124,16 +124,18 @@ module nat_rewrite (
     // S8 CHECKSUMS
     wire [15:0] new_ip_csum = ~end_around_add(r7_ip_words[31:16], r7_ip_words[15:0]);
 
-    wire [31:0] l4_words = r7_pseudo ? r7_l4_pseudo_words : r7_l4_plain_words;
-    wire [15:0] l4_result = ~end_around_add(l4_words[31:16], l4_words[15:0]);
+    // Both L4 sums are finished, so that the protocol select comes after
+    // the adders.
+    wire [15:0] l4_pseudo_result = ~end_around_add(r7_l4_pseudo_words[31:16], r7_l4_pseudo_words[15:0]);
+    wire [15:0] l4_plain_result = ~end_around_add(r7_l4_plain_words[31:16], r7_l4_plain_words[15:0]);
 
     // A UDP result of zero would read as no checksum, so it is sent as all
     // ones. Zero comes out exactly when the two words add up to 0xFFFF or
     // 0x1FFFE, which is found beside the adder.
-    wire l4_words_complement = &(l4_words[31:16] ^ l4_words[15:0]);
-    wire l4_words_all_ones = &l4_words;
-    wire udp_zero_result = r7_udp & (l4_words_complement | l4_words_all_ones);
-    wire [15:0] new_l4_csum = udp_zero_result ? 16'hFFFF : l4_result;
+    wire pseudo_words_complement = &(r7_l4_pseudo_words[31:16] ^ r7_l4_pseudo_words[15:0]);
+    wire pseudo_words_all_ones = &r7_l4_pseudo_words;
+    wire udp_zero_result = r7_udp & (pseudo_words_complement | pseudo_words_all_ones);
+    wire [15:0] new_l4_csum = udp_zero_result ? 16'hFFFF : r7_pseudo ? l4_pseudo_result : l4_plain_result;
 
     // S8 FIELD SWAP
     wire        rewrite_l4_csum = r7_l4_rewrite & ~r7_udp_no_csum;
