@@ -1,0 +1,1682 @@
+`timescale 1ns/1ps
+
+module nat_tb;
+  import nat_model_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID           = 12'h000;
+  localparam bit [11:0] REG_CTRL         = 12'h004;
+  localparam bit [11:0] REG_AGE_LIMIT    = 12'h008;
+  localparam bit [11:0] REG_STATUS       = 12'h00C;
+  localparam bit [11:0] REG_BIST_START   = 12'h010;
+  localparam bit [11:0] REG_BIST_FAIL_LO = 12'h014;
+  localparam bit [11:0] REG_BIST_FAIL_HI = 12'h018;
+  localparam bit [11:0] REG_BIST_CYCLES  = 12'h01C;
+  localparam bit [11:0] REG_CNT_IN       = 12'h040;
+  localparam bit [11:0] REG_CNT_OUT      = 12'h044;
+  localparam bit [11:0] REG_CNT_STATUS   = 12'h048;
+  localparam bit [11:0] REG_CNT_PARKED   = 12'h06C;
+  localparam bit [11:0] REG_POOL         = 12'h100;
+  localparam bit [31:0] ID_VALUE         = 32'h4E415401;
+
+  localparam int LATENCY_LIMIT = 13;
+  localparam int READY_LIMIT   = 300;
+  localparam int SCRUB_PERIOD  = 1024;
+
+  // CLOCKS AND RESETS
+  realtime core_half = 0.339ns;
+  realtime apb_half  = 5ns;
+  logic core_clk = 0;
+  logic apb_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic apb_rst_n = 1;
+
+  // Both resets fall just after time zero, so that their flops see an edge.
+  initial begin
+    #(10ps);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+  end
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_half = period_ns * 0.5ns;
+    forever begin
+      #(core_half);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(1.234ns);
+    forever begin
+      #(apb_half);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  initial begin
+    #(3.1ns);
+    forever begin
+      #(5ns);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // DUT
+  logic         in_valid = 0;
+  logic         in_ready;
+  logic [511:0] in_data = '0;
+  logic         out_valid;
+  logic         out_ready = 0;
+  logic [511:0] out_data;
+  logic [15:0]  ts_now = 16'h0100;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [15:0]  scan_out;
+
+  arnstadt_nat dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .ts_now      (ts_now),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (16'd0),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  nat_model  model = new();
+  nat_random random;
+  string     test_name = "workload";
+  int        seed = 1;
+  longint    cycle = 0;
+  longint    cycle_limit = 200000;
+  bit [31:0] next_handle = 32'h0001_0000;
+  bit [31:0] pool_shadow [64];
+  int        printed_errors = 0;
+
+  function automatic void fail(string message);
+    model.fail(message);
+    if (printed_errors < 25)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    printed_errors++;
+  endfunction
+
+  // INPUT DRIVER
+  class nat_beat;
+    bit        idle;
+    bit [511:0] data;
+    nat_record lanes [2];
+  endclass
+
+  nat_beat   send_queue [$];
+  nat_beat   current = null;
+  bit        accepted_now = 0;
+  longint    accepted_beats = 0;
+  longint    accepted_descriptors = 0;
+  longint    first_accept_cycle = -1;
+  longint    last_accept_cycle = -1;
+
+  always @(negedge core_clk) begin
+    if (accepted_now || !in_valid) begin
+      accepted_now = 0;
+      current = null;
+      in_valid <= 1'b0;
+      if (send_queue.size() > 0) begin
+        current = send_queue.pop_front();
+        if (current.idle) begin
+          current = null;
+        end else begin
+          in_valid <= 1'b1;
+          in_data <= current.data;
+        end
+      end
+    end
+  end
+
+  // OUTPUT READY AND TIMESTAMP
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int          ready_percent = 50;
+  int          burst_left = 0;
+  bit          burst_level = 1;
+  int          ts_step = 0;
+  int          ts_jump = 0;
+
+  always @(negedge core_clk) begin
+    case (ready_mode)
+      READY_HIGH:
+        out_ready <= 1'b1;
+      READY_RANDOM:
+        out_ready <= random.chance(ready_percent);
+      default: begin
+        if (burst_left == 0) begin
+          burst_level = !burst_level;
+          burst_left = burst_level ? random.range(1, 40) : random.range(1, random.chance(20) ? 120 : 12);
+        end
+        burst_left--;
+        out_ready <= burst_level;
+      end
+    endcase
+    ts_now <= ts_now + 16'(ts_step) + 16'(ts_jump);
+    ts_jump = 0;
+  end
+
+  // MONITOR
+  longint    out_beats = 0;
+  longint    last_stall = -1;
+  int        quiet_cycles = 0;
+  int        silent_cycles = 0;
+  bit        calm = 1;
+  bit        previous_valid = 0;
+  bit        previous_taken = 0;
+  logic [511:0] previous_data = '0;
+  bit        core_was_reset = 0;
+  longint    release_cycle = -1;
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    model.ts_latest = ts_now;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      finish_run();
+    end
+
+    // ports in reset
+    if (!core_rst_n) begin
+      core_was_reset = 1;
+      release_cycle = cycle;
+      if (in_ready !== 1'b0)
+        fail("in_ready not low while core_rst_n is low");
+      if (out_valid !== 1'b0)
+        fail("out_valid not low while core_rst_n is low");
+    end else if (core_was_reset) begin
+      if ($isunknown(in_ready) || $isunknown(out_valid))
+        fail("in_ready or out_valid unknown after reset");
+      if (release_cycle >= 0 && in_ready === 1'b1)
+        release_cycle = -1;
+      if (release_cycle >= 0 && cycle - release_cycle > READY_LIMIT) begin
+        fail($sformatf("in_ready not high %0d cycles after core_rst_n rose", READY_LIMIT));
+        release_cycle = -1;
+      end
+    end
+
+    // input handshake
+    if (core_rst_n && in_valid && in_ready === 1'b1) begin
+      accepted_now = 1;
+      accepted_beats++;
+      if (current != null) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (current.lanes[lane] != null) begin
+            model.accept(current.lanes[lane], cycle, ts_now, calm && out_ready);
+            accepted_descriptors++;
+            if (first_accept_cycle < 0)
+              first_accept_cycle = cycle;
+            last_accept_cycle = cycle;
+          end
+      end
+    end
+
+    // output handshake
+    if (core_rst_n && previous_valid && !previous_taken && core_was_reset) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before its beat was taken");
+      else if (out_data !== previous_data)
+        fail("out_data changed before its beat was taken");
+    end
+    if (core_rst_n && out_valid === 1'b1 && out_ready) begin
+      for (int lane = 0; lane < 2; lane++)
+        if (out_data[lane*256] !== 1'b0) begin
+          if ($isunknown(out_data[lane*256 +: 256]))
+            fail($sformatf("out_data lane %0d has unknown bits", lane));
+          model.observe(descriptor_t'(out_data[lane*256 +: 256]), cycle, out_beats, lane, last_stall);
+        end
+      out_beats++;
+    end
+    previous_valid = core_rst_n && out_valid === 1'b1;
+    previous_taken = out_ready;
+    previous_data = out_data;
+
+    if (accepted_now || out_valid !== 1'b0 || !out_ready)
+      silent_cycles = 0;
+    else
+      silent_cycles++;
+
+    // latency is judged only from a drained block with out_ready held high
+    if (!out_ready) begin
+      last_stall = cycle;
+      calm = 0;
+      quiet_cycles = 0;
+    end else if (out_valid === 1'b1) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+      if (quiet_cycles >= 16)
+        calm = 1;
+    end
+  end
+
+  always @(posedge apb_clk)
+    if (!apb_rst_n && apb_pready !== 1'b0)
+      fail("apb_pready not low while apb_rst_n is low");
+
+  // APB MASTER
+  bit apb_abort = 0;
+
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit error, output bit done,
+                              input bit immediate = 0);
+    int waited = 0;
+    read_data = 0;
+    error = 0;
+    done = 0;
+    if (!immediate)
+      @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n || apb_abort)
+        break;
+      if (apb_pready === 1'b1) begin
+        done = 1;
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    if (done && $isunknown({read_data, error}))
+      fail($sformatf("APB access to %h returned unknown bits", address));
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
+    bit [31:0] ignored;
+    bit error;
+    bit done;
+    apb_transfer(1, address, data, ignored, error, done);
+    if (done && error != expect_error)
+      fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit done;
+    apb_transfer(0, address, 0, data, error, done);
+    if (done && error != expect_error)
+      fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_check(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_pool(int index, bit [31:0] value);
+    apb_write(REG_POOL + 12'(4 * index), value);
+    pool_shadow[index] = value;
+    model.set_pool(index, value);
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || current != null)
+      @(posedge core_clk);
+  endtask
+
+  // The block is quiet once every beat has been sent and nothing has left
+  // for a while; whatever has not left must have parked.
+  task automatic wait_quiet(int quiet = 64);
+    ready_mode = READY_HIGH;
+    wait_sent();
+    @(posedge core_clk);
+    while (silent_cycles < quiet)
+      @(posedge core_clk);
+    model.settle();
+  endtask
+
+  task automatic wait_in_ready(string what);
+    int waited = 0;
+    while (in_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > READY_LIMIT) begin
+        fail($sformatf("%s: in_ready not high %0d cycles after core_rst_n rose", what, READY_LIMIT));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    #(0.1ns);
+    core_rst_n = 0;
+    model.core_reset();
+    foreach (pool_shadow[i])
+      pool_shadow[i] = 0;
+  endtask
+
+  task automatic core_reset_pulse(string what, int length_ns = 80);
+    assert_core_reset();
+    #(length_ns * 1ns);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    wait_in_ready(what);
+    apb_check(REG_STATUS, 32'h1, 32'h1, {what, ", ready after reset"});
+  endtask
+
+  // DESCRIPTORS
+  function automatic bit [87:0] random_key(bit [7:0] proto);
+    return {random.word(), random.word(), proto, 16'(random.word())};
+  endfunction
+
+  function automatic bit [7:0] random_proto();
+    case (random.range(0, 9))
+      0, 1, 2, 3: return PROTO_TCP;
+      4, 5, 6:    return PROTO_UDP;
+      7:          return PROTO_ICMP;
+      default:    return random.chance(50) ? 8'd47 : 8'(random.range(0, 255));
+    endcase
+  endfunction
+
+  // A key of the given protocol whose hash is index (bank in [10:8], row in [7:0]).
+  function automatic bit [87:0] steered_key(bit [10:0] index, bit [7:0] proto);
+    bit [87:0] key = random_key(proto);
+    key[10:0] = 0;
+    key[10:0] = hash_of(key) ^ index;
+    return key;
+  endfunction
+
+  // One packet or fragment. The rest is the part of the L4 checksum that the
+  // descriptor does not carry; a correct checksum goes in.
+  function automatic nat_record make_descriptor(bit [87:0] key, bit mf, bit [12:0] offset, bit has_xlat,
+                                                bit [5:0] pool, bit [15:0] port, bit zero_result = 0);
+    descriptor_t d = '0;
+    bit [15:0] rest = 16'(random.word());
+    nat_record record;
+    d.desc_valid = 1;
+    d.has_xlat = has_xlat;
+    d.pkt_handle = next_handle;
+    next_handle++;
+    {d.ip_src, d.ip_dst, d.ip_proto, d.ip_id} = key;
+    d.ip_mf = mf;
+    d.ip_frag_off = offset;
+    d.ip_ttl = 8'(random.range(1, 255));
+    d.ip_len = mf ? 16'd1500 : 16'(random.range(28, 1500));
+    d.l4_sport = 16'(random.word());
+    d.l4_dport = 16'(random.word());
+    d.l4_csum = 16'(random.word());
+    d.xlat_pool = pool;
+    d.xlat_port = port;
+    d.ip_csum = ip_checksum(d);
+    if (offset == 0 && l4_rewritten(d.ip_proto)) begin
+      if (zero_result) begin
+        descriptor_t after = d;
+        after.ip_src = pool_shadow[pool];
+        after.l4_sport = port;
+        rest = ~l4_carried_sum(after);
+      end
+      d.l4_csum = l4_checksum(d, rest);
+      if (d.ip_proto == PROTO_UDP && !zero_result && random.chance(8))
+        d.l4_csum = 16'h0000;
+    end
+    record = new(d, rest);
+    return record;
+  endfunction
+
+  function automatic bit [5:0] random_pool();
+    return 6'(random.range(0, 63));
+  endfunction
+
+  function automatic nat_record unfragmented(bit [87:0] key, bit has_xlat = 1);
+    return make_descriptor(key, 0, 0, has_xlat, random_pool(), 16'(random.word()), random.chance(3));
+  endfunction
+
+  function automatic nat_record first_fragment(bit [87:0] key, bit has_xlat = 1);
+    return make_descriptor(key, 1, 0, has_xlat, random_pool(), 16'(random.word()), random.chance(3));
+  endfunction
+
+  // Later fragment number part (1, 2, ...). Its xlat fields are noise.
+  function automatic nat_record later_fragment(bit [87:0] key, int part, bit last);
+    return make_descriptor(key, !last, 13'(185 * part), random.chance(50), random_pool(), 16'(random.word()));
+  endfunction
+
+  task automatic add_datagram(ref nat_record stream [$], input bit [87:0] key, input int parts,
+                              input bit has_xlat = 1);
+    stream.push_back(first_fragment(key, has_xlat));
+    for (int part = 1; part < parts; part++)
+      stream.push_back(later_fragment(key, part, part == parts - 1));
+  endtask
+
+  // BEATS
+  function automatic nat_beat make_beat(nat_record lane0, nat_record lane1);
+    nat_beat beat = new();
+    beat.idle = 0;
+    beat.lanes[0] = lane0;
+    beat.lanes[1] = lane1;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (beat.lanes[lane] != null)
+        beat.data[lane*256 +: 256] = beat.lanes[lane].in;
+      else if (random.chance(50))
+        beat.data[lane*256 +: 256] = {random.word(), random.word(), random.word(), random.word(),
+                                      random.word(), random.word(), random.word(), random.word()} & ~256'd1;
+      else
+        beat.data[lane*256 +: 256] = '0;
+    end
+    return beat;
+  endfunction
+
+  task automatic send_beat(nat_record lane0, nat_record lane1);
+    send_queue.push_back(make_beat(lane0, lane1));
+  endtask
+
+  task automatic send_idle(int count);
+    repeat (count) begin
+      nat_beat beat = new();
+      beat.idle = 1;
+      send_queue.push_back(beat);
+    end
+  endtask
+
+  // Two descriptors a beat in stream order, with optional gaps and half beats.
+  task automatic send_stream(ref nat_record stream [$], input int idle_percent = 0, input int half_percent = 0);
+    int next = 0;
+    while (next < stream.size()) begin
+      if (idle_percent > 0 && random.chance(idle_percent)) begin
+        send_idle(random.range(1, 3));
+        continue;
+      end
+      if (half_percent > 0 && random.chance(half_percent)) begin
+        if (random.chance(50))
+          send_beat(stream[next], null);
+        else
+          send_beat(null, stream[next]);
+        next++;
+        if (random.chance(10))
+          send_beat(null, null);
+        continue;
+      end
+      send_beat(stream[next], next + 1 < stream.size() ? stream[next + 1] : null);
+      next += 2;
+    end
+  endtask
+
+  // Send the first fragment of every list still parked, so that each leaves.
+  task automatic release_open_lists();
+    bit [87:0] keys [$];
+    nat_record stream [$];
+    wait_quiet();
+    if (model.pending_keys(keys) == 0)
+      return;
+    foreach (keys[i])
+      stream.push_back(first_fragment(keys[i]));
+    send_stream(stream);
+    wait_quiet();
+  endtask
+
+  // COUNTERS
+  task automatic check_counters(string what);
+    apb_check(REG_CNT_IN, 32'hFFFFFFFF, 32'(model.count_in), {what, ", CNT_IN"});
+    apb_check(REG_CNT_OUT, 32'hFFFFFFFF, 32'(model.count_out), {what, ", CNT_OUT"});
+    for (int i = 0; i < 8; i++)
+      apb_check(REG_CNT_STATUS + 12'(4 * i), 32'hFFFFFFFF, 32'(model.count_status[i]),
+                $sformatf("%s, CNT_STATUS %0d", what, i));
+    apb_check(REG_CNT_PARKED, 32'hFFFFFFFF, 32'(model.count_parked), {what, ", CNT_PARKED"});
+  endtask
+
+  // START
+  task automatic start(int pools = 8);
+    #(80ns + 10ps);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    for (int i = 0; i < pools; i++)
+      write_pool(random.range(0, 63), random.word());
+    wait_in_ready("first reset");
+  endtask
+
+  // END
+  task automatic finish_run();
+    model.final_check();
+    $display("FIGURE latency_cycles %0d", model.worst_latency);
+    if (model.latency_samples == 0)
+      model.fail("no latency was measured");
+    $display("descriptors accepted %0d, beats out %0d, cycles %0d, park-full choices %0d",
+             accepted_descriptors, out_beats, cycle, model.park_full_choices);
+    $display("left as OWN %0d CONTEXT %0d RELEASED %0d NO_ROOM %0d PARK_FULL %0d AGED %0d NO_XLAT %0d FLUSH %0d",
+             model.count_status[0], model.count_status[1], model.count_status[2], model.count_status[3],
+             model.count_status[4], model.count_status[5], model.count_status[6], model.count_status[7]);
+    if (model.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (model.errors[i])
+        $display("FAIL: %s", model.errors[i]);
+      $display("BENCH FAIL: %0d errors in test %s", model.error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // TESTS
+  // MIXED TRAFFIC
+  // Unfragmented packets, datagrams in order and out of order, later
+  // fragments of known datagrams, refreshes and a few orphans.
+  task automatic mixed_traffic(ref nat_record stream [$], input int count, input int late_percent = 10);
+    bit [87:0] known [$];
+    nat_record late [$];
+    int        late_due [$];
+    while (stream.size() < count) begin
+      int pick = random.range(0, 99);
+      bit [87:0] key = random_key(random_proto());
+      if (pick < 35) begin
+        stream.push_back(unfragmented(key, !random.chance(4)));
+      end else if (pick < 65) begin
+        bit has_xlat = !random.chance(3);
+        add_datagram(stream, key, random.range(2, 4), has_xlat);
+        if (has_xlat)
+          known.push_back(key);
+      end else if (pick < 65 + late_percent) begin
+        int parts = random.range(2, 6);
+        for (int part = parts - 1; part >= 1; part--)
+          stream.push_back(later_fragment(key, part, part == parts - 1));
+        late.push_back(first_fragment(key));
+        late_due.push_back(stream.size() + random.range(0, 30));
+        known.push_back(key);
+      end else if (pick < 90 && known.size() > 0) begin
+        stream.push_back(later_fragment(known[random.range(0, known.size() - 1)], random.range(1, 8),
+                                        random.chance(30)));
+      end else if (pick < 97 && known.size() > 0) begin
+        stream.push_back(first_fragment(known[random.range(0, known.size() - 1)]));
+      end else begin
+        // mostly a first fragment that comes much later, else an orphan
+        stream.push_back(later_fragment(key, random.range(1, 8), random.chance(50)));
+        if (random.chance(90)) begin
+          late.push_back(first_fragment(key));
+          late_due.push_back(stream.size() + random.range(100, 600));
+        end
+      end
+      for (int i = late.size() - 1; i >= 0; i--)
+        if (late_due[i] <= stream.size()) begin
+          stream.push_back(late[i]);
+          late.delete(i);
+          late_due.delete(i);
+        end
+      if (known.size() > 64)
+        void'(known.pop_front());
+    end
+    foreach (late[i])
+      stream.push_back(late[i]);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    nat_record stream [$];
+    longint    begin_cycle;
+    cycle_limit = 60000;
+    ts_step = 1;
+    start(16);
+    apb_write(REG_AGE_LIMIT, 32'hFF);
+    model.set_age_limit(8'hFF);
+    mixed_traffic(stream, 12000);
+    begin_cycle = cycle;
+    send_stream(stream, 2, 4);
+    wait_sent();
+    $display("FIGURE cycles %0d", cycle - begin_cycle);
+    release_open_lists();
+    check_counters("workload");
+  endtask
+
+  // FULL RATE
+  function automatic string rate_text(longint descriptors, longint first, longint last);
+    real rate = 0.0;
+    if (last >= first && first >= 0)
+      rate = real'(descriptors) / real'(last - first + 1);
+    return $sformatf("%0.3f", rate);
+  endfunction
+
+  task automatic test_unfragmented();
+    nat_record stream [$];
+    real       rate;
+    cycle_limit = 30000;
+    start(16);
+    repeat (8000) begin
+      bit [87:0] key = random_key(random_proto());
+      stream.push_back(unfragmented(key, !random.chance(2)));
+    end
+    send_stream(stream);
+    wait_sent();
+    rate = real'(accepted_descriptors) / real'(last_accept_cycle - first_accept_cycle + 1);
+    $display("FIGURE desc_per_cycle %s", rate_text(accepted_descriptors, first_accept_cycle, last_accept_cycle));
+    if (rate < 2.0)
+      fail($sformatf("unfragmented traffic accepted at %0.3f descriptors a cycle, below 2", rate));
+    wait_quiet();
+    check_counters("unfragmented");
+  endtask
+
+  task automatic test_fragments();
+    nat_record stream [$];
+    real       rate;
+    cycle_limit = 30000;
+    start(16);
+    while (stream.size() < 8000)
+      add_datagram(stream, random_key(random_proto()), random.range(2, 4));
+    send_stream(stream);
+    wait_sent();
+    rate = real'(accepted_descriptors) / real'(last_accept_cycle - first_accept_cycle + 1);
+    $display("FIGURE frag_desc_per_cycle %s", rate_text(accepted_descriptors, first_accept_cycle, last_accept_cycle));
+    if (rate < 1.5)
+      fail($sformatf("all-fragment traffic accepted at %0.3f descriptors a cycle, below 1.5", rate));
+    wait_quiet();
+    check_counters("fragments");
+  endtask
+
+  // OUT OF ORDER AND PARK BUFFER
+  task automatic later_parts(ref nat_record stream [$], input bit [87:0] key, input int parts);
+    for (int part = 1; part < parts; part++)
+      stream.push_back(later_fragment(key, part, part == parts - 1));
+  endtask
+
+  task automatic test_out_of_order();
+    nat_record stream [$];
+    bit [87:0] keys [$];
+    cycle_limit = 60000;
+    start(8);
+
+    // long datagrams whose first fragment comes last
+    for (int round = 0; round < 3; round++) begin
+      bit [87:0] key = random_key(random_proto());
+      for (int part = 19; part >= 1; part--)
+        stream.push_back(later_fragment(key, part, part == 19));
+      stream.push_back(first_fragment(key));
+    end
+    send_stream(stream);
+    wait_quiet();
+
+    // three long datagrams of one bank, interleaved, first fragments last
+    begin
+      bit [2:0] bank = 3'(random.range(0, 7));
+      stream.delete();
+      keys.delete();
+      for (int i = 0; i < 3; i++)
+        keys.push_back(steered_key({bank, 8'(random.range(0, 255))}, random_proto()));
+      for (int part = 17; part >= 1; part--)
+        foreach (keys[i])
+          stream.push_back(later_fragment(keys[i], part, part == 17));
+      foreach (keys[i])
+        stream.push_back(first_fragment(keys[i]));
+      send_stream(stream);
+      wait_quiet();
+    end
+
+    // fill the park buffer past its 128 entries
+    stream.delete();
+    keys.delete();
+    for (int i = 0; i < 34; i++) begin
+      keys.push_back(random_key(random_proto()));
+      for (int part = 1; part <= 4; part++)
+        stream.push_back(later_fragment(keys[i], part, part == 4));
+    end
+    send_stream(stream);
+    wait_quiet();
+
+    // releases in flight while new early fragments arrive
+    stream.delete();
+    for (int i = 0; i < 34; i++) begin
+      if (i % 2 == 0)
+        stream.push_back(first_fragment(keys[i]));
+      repeat (random.range(1, 3))
+        stream.push_back(later_fragment(random_key(random_proto()), random.range(1, 5), random.chance(50)));
+    end
+    send_stream(stream, 5, 10);
+    wait_quiet();
+    release_open_lists();
+
+    // refill after releases: two early fragments of different packets in one beat
+    for (int occupancy = 126; occupancy <= 127; occupancy++) begin
+      stream.delete();
+      keys.delete();
+      while (stream.size() < occupancy) begin
+        bit [87:0] key = random_key(random_proto());
+        keys.push_back(key);
+        repeat (occupancy - stream.size() >= 3 ? 3 : occupancy - stream.size())
+          stream.push_back(later_fragment(key, stream.size() % 7 + 1, 0));
+      end
+      send_stream(stream);
+      wait_quiet();
+      if (model.open_parked != occupancy)
+        fail($sformatf("bench: park buffer at %0d, wanted %0d", model.open_parked, occupancy));
+      send_beat(later_fragment(random_key(PROTO_UDP), 2, 1), later_fragment(random_key(PROTO_TCP), 3, 0));
+      send_beat(later_fragment(random_key(PROTO_UDP), 1, 0), later_fragment(random_key(PROTO_TCP), 4, 1));
+      wait_quiet();
+      release_open_lists();
+    end
+
+    // park, release, and park again into entries just given back
+    stream.delete();
+    keys.delete();
+    for (int i = 0; i < 42; i++) begin
+      keys.push_back(random_key(random_proto()));
+      later_parts(stream, keys[i], 4);
+    end
+    send_stream(stream);
+    wait_quiet();
+    stream.delete();
+    for (int i = 0; i < 42; i++) begin
+      stream.push_back(first_fragment(keys[i]));
+      stream.push_back(later_fragment(random_key(random_proto()), 1, 0));
+      stream.push_back(later_fragment(random_key(random_proto()), 2, 0));
+    end
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
+
+    // datagrams in random order, interleaved
+    stream.delete();
+    repeat (300) begin
+      nat_record datagram [$];
+      add_datagram(datagram, random_key(random_proto()), random.range(2, 6));
+      datagram.shuffle();
+      foreach (datagram[i])
+        stream.insert(random.range(stream.size() > 12 ? stream.size() - 12 : 0, stream.size()), datagram[i]);
+    end
+    send_stream(stream, 3, 5);
+    wait_quiet();
+    release_open_lists();
+    check_counters("out of order");
+  endtask
+
+  // HAZARDS
+  function automatic bit [10:0] random_index();
+    return 11'(random.range(0, 2047));
+  endfunction
+
+  // Fragments of one datagram in adjacent beats and in both lanes.
+  task automatic hazard_pattern(int pattern, bit [10:0] index);
+    bit [87:0] key = steered_key(index, random_proto());
+    bit [87:0] other = steered_key(index, random_proto());
+    case (pattern)
+      0: begin
+        send_beat(first_fragment(key), later_fragment(key, 1, 0));
+        send_beat(later_fragment(key, 2, 0), later_fragment(key, 3, 1));
+      end
+      1: begin
+        send_beat(unfragmented(other), first_fragment(key));
+        send_beat(later_fragment(key, 1, 1), first_fragment(other));
+      end
+      2: begin
+        bit [87:0] keys [5];
+        foreach (keys[i])
+          keys[i] = steered_key(index, random_proto());
+        send_beat(first_fragment(keys[0]), null);
+        send_beat(first_fragment(keys[1]), null);
+        send_beat(first_fragment(keys[2]), first_fragment(keys[3]));
+        send_beat(first_fragment(keys[4]), later_fragment(keys[0], 1, 1));
+        send_beat(later_fragment(keys[1], 1, 1), later_fragment(keys[2], 1, 1));
+        send_beat(later_fragment(keys[3], 1, 1), later_fragment(keys[4], 1, 1));
+      end
+      3: begin
+        send_beat(later_fragment(key, 1, 0), null);
+        send_beat(later_fragment(key, 2, 0), null);
+        send_beat(later_fragment(key, 3, 0), first_fragment(key));
+        send_beat(later_fragment(key, 4, 1), null);
+      end
+      4: begin
+        send_beat(later_fragment(key, 2, 1), null);
+        send_beat(first_fragment(key), later_fragment(key, 1, 0));
+      end
+      5: begin
+        send_beat(later_fragment(key, 1, 0), later_fragment(key, 2, 0));
+        send_beat(later_fragment(key, 3, 0), later_fragment(key, 4, 1));
+        send_beat(first_fragment(key), later_fragment(other, 1, 0));
+        send_beat(first_fragment(other), later_fragment(key, 5, 0));
+      end
+      6: begin
+        send_beat(first_fragment(key), first_fragment(other));
+        send_beat(later_fragment(other, 1, 0), later_fragment(key, 1, 1));
+        send_beat(first_fragment(key), later_fragment(other, 2, 1));
+      end
+      default: begin
+        send_beat(later_fragment(key, 1, 0), first_fragment(key));
+        send_beat(later_fragment(key, 2, 1), later_fragment(other, 1, 1));
+        send_beat(first_fragment(other), null);
+      end
+    endcase
+  endtask
+
+  // Fill the row of key with new keys: the model knows how many fit, so a
+  // second context for one key shows up as an early DROP_NO_ROOM.
+  task automatic fill_row(bit [87:0] key);
+    nat_record stream [$];
+    bit [10:0] index = hash_of(key);
+    repeat (5)
+      stream.push_back(first_fragment(steered_key(index, random_proto())));
+    send_stream(stream);
+    wait_quiet();
+  endtask
+
+  // The scrubber may or may not free an aged pending context before its
+  // first fragment makes it valid. Either outcome is allowed: the parked
+  // fragments all leave released or all leave as DROP_AGED.
+  task automatic aged_pending_round(int spacing);
+    bit [87:0] keys [$];
+    nat_record stream [$];
+    // Rows that are far from full, so that aged contexts of earlier
+    // traffic never decide whether a new context fits.
+    for (int i = 0; i < 16; i++) begin
+      bit [87:0] key = random_key(random_proto());
+      while (model.row_count[hash_of(key)] > 1)
+        key = random_key(random_proto());
+      keys.push_back(key);
+      stream.push_back(later_fragment(keys[i], 1, 0));
+      stream.push_back(later_fragment(keys[i], 2, 1));
+    end
+    send_stream(stream);
+    wait_quiet();
+    ts_jump = (int'(model.age_limit) + 2) * 256;
+    foreach (keys[i]) begin
+      if (spacing > 0)
+        send_idle(spacing);
+      send_beat(first_fragment(keys[i]), null);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic full_scrub();
+    wait_quiet();
+    ts_jump = (int'(model.age_limit) + 2) * 256;
+    wait_cycles(SCRUB_PERIOD + 40);
+    model.scrub_all();
+    wait_quiet();
+  endtask
+
+  task automatic test_hazards();
+    nat_record stream [$];
+    bit [10:0] indices [4];
+    cycle_limit = 60000;
+    start(8);
+    indices[0] = random_index();
+    indices[1] = {indices[0][10:8], 8'(random.range(0, 255))};
+    indices[2] = random_index();
+    indices[3] = random_index();
+
+    // same key and same row in adjacent beats and both lanes
+    repeat (120) begin
+      hazard_pattern(random.range(0, 7), random.chance(30) ? indices[random.range(0, 3)] : random_index());
+      if (random.chance(40))
+        send_idle(random.range(1, 3));
+    end
+    wait_quiet();
+    release_open_lists();
+
+    // a lookup held by a bank conflict behind two waiting writes
+    for (int variant = 0; variant < 8; variant++) begin
+      bit [2:0]  bank = 3'(random.range(0, 7));
+      bit [87:0] key = steered_key({bank, 8'(random.range(0, 255))}, random_proto());
+      bit [87:0] neighbour = steered_key({bank, 8'(random.range(0, 255))}, random_proto());
+      bit [87:0] other = steered_key({bank, 8'(random.range(0, 255))}, random_proto());
+      if (variant % 2 == 1) begin
+        send_beat(first_fragment(other), null);
+        wait_quiet();
+      end
+      send_beat(first_fragment(key), first_fragment(neighbour));
+      send_idle(variant / 2);
+      send_beat(later_fragment(key, 1, 0), later_fragment(other, 1, 0));
+      send_beat(later_fragment(neighbour, 1, 1), later_fragment(key, 2, 1));
+      wait_quiet();
+      release_open_lists();
+      fill_row(key);
+    end
+
+    // four beats back to back, each with two keys of one bank
+    for (int round = 0; round < 6; round++) begin
+      bit [2:0]  bank = 3'(random.range(0, 7));
+      bit [87:0] keys [8];
+      foreach (keys[i])
+        keys[i] = steered_key({bank, 8'(random.range(0, 255))}, random_proto());
+      if (round % 2 == 0) begin
+        foreach (keys[i])
+          send_beat(first_fragment(keys[i]), null);
+        wait_quiet();
+        for (int i = 0; i < 8; i += 2)
+          send_beat(later_fragment(keys[i], 1, 0), later_fragment(keys[i + 1], 1, 0));
+      end else begin
+        for (int i = 0; i < 8; i += 2)
+          send_beat(first_fragment(keys[i]), first_fragment(keys[i + 1]));
+      end
+      wait_quiet();
+    end
+    release_open_lists();
+    check_counters("hazards");
+
+    // a pending context ages as its first fragment arrives
+    aged_pending_round(70);
+    aged_pending_round(0);
+    full_scrub();
+    check_counters("hazards after ageing");
+  endtask
+
+  // CAPACITY AND AGEING
+  task automatic set_age_limit(bit [7:0] limit);
+    apb_write(REG_AGE_LIMIT, {24'd0, limit});
+    model.set_age_limit(limit);
+  endtask
+
+  task automatic set_scrub(bit enable);
+    apb_write(REG_CTRL, {31'd0, enable});
+    model.set_scrub(enable);
+  endtask
+
+  task automatic jump_and_idle(int jump, int idle);
+    wait_quiet();
+    ts_jump = jump;
+    wait_cycles(idle);
+    model.scrub_all();
+    wait_quiet();
+  endtask
+
+  task automatic test_ageing();
+    nat_record stream [$];
+    bit [87:0] full_keys [$];
+    bit [87:0] pending_keys [$];
+    bit [10:0] full_index;
+    bit [10:0] mixed_index;
+    cycle_limit = 60000;
+    ts_step = 0;
+    start(8);
+
+    // a full row, and a row with valid and pending contexts
+    full_index = random_index();
+    mixed_index = random_index();
+    for (int i = 0; i < 6; i++)
+      full_keys.push_back(steered_key(full_index, random_proto()));
+    for (int i = 0; i < 4; i++)
+      stream.push_back(first_fragment(full_keys[i]));
+    stream.push_back(first_fragment(full_keys[4]));
+    stream.push_back(later_fragment(full_keys[5], 1, 0));
+    for (int i = 0; i < 4; i++)
+      stream.push_back(later_fragment(full_keys[i], 1, 1));
+    for (int i = 0; i < 2; i++) begin
+      bit [87:0] key = steered_key(mixed_index, random_proto());
+      add_datagram(stream, key, 2);
+    end
+    for (int i = 0; i < 2; i++) begin
+      pending_keys.push_back(steered_key(mixed_index, random_proto()));
+      later_parts(stream, pending_keys[i], 4);
+    end
+    stream.push_back(later_fragment(steered_key(mixed_index, random_proto()), 1, 0));
+    send_stream(stream);
+    wait_quiet();
+
+    // one period short of the limit nothing is freed
+    jump_and_idle(16 * 256, SCRUB_PERIOD + 40);
+    stream.delete();
+    for (int i = 0; i < 4; i++)
+      stream.push_back(later_fragment(full_keys[i], 2, 1));
+    send_stream(stream);
+    wait_quiet();
+
+    // past the limit every context goes, parked fragments as DROP_AGED
+    jump_and_idle(256, SCRUB_PERIOD + 40);
+    stream.delete();
+    for (int i = 0; i < 4; i++)
+      stream.push_back(later_fragment(full_keys[i], 3, 1));
+    for (int i = 0; i < 5; i++)
+      stream.push_back(first_fragment(steered_key(full_index, random_proto())));
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
+
+    // a refreshed context lives on
+    stream.delete();
+    for (int i = 0; i < 3; i++)
+      stream.push_back(first_fragment(full_keys[i]));
+    send_stream(stream);
+    wait_quiet();
+    ts_jump = 10 * 256;
+    wait_cycles(4);
+    stream.delete();
+    stream.push_back(first_fragment(full_keys[0]));
+    send_stream(stream);
+    jump_and_idle(8 * 256, SCRUB_PERIOD + 40);
+    stream.delete();
+    for (int i = 0; i < 3; i++)
+      stream.push_back(later_fragment(full_keys[i], 4, 1));
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
+
+    // a short limit
+    set_age_limit(8'h02);
+    stream.delete();
+    repeat (40)
+      add_datagram(stream, random_key(random_proto()), 2);
+    repeat (6)
+      later_parts(stream, random_key(random_proto()), 3);
+    send_stream(stream);
+    wait_quiet();
+    jump_and_idle(3 * 256, SCRUB_PERIOD + 40);
+
+    // scrubber off keeps aged contexts
+    set_scrub(0);
+    set_age_limit(8'h10);
+    stream.delete();
+    full_keys.delete();
+    repeat (20) begin
+      bit [87:0] key = random_key(random_proto());
+      full_keys.push_back(key);
+      add_datagram(stream, key, 2);
+    end
+    later_parts(stream, random_key(random_proto()), 3);
+    send_stream(stream);
+    wait_quiet();
+    jump_and_idle(40 * 256, SCRUB_PERIOD + 40);
+    stream.delete();
+    foreach (full_keys[i])
+      stream.push_back(later_fragment(full_keys[i], 2, 1));
+    send_stream(stream);
+    wait_quiet();
+    // Contexts may go as soon as the scrubber is on again.
+    set_scrub(1);
+    wait_cycles(SCRUB_PERIOD + 40);
+    model.scrub_all();
+    wait_quiet();
+
+    // the age wraps with the timestamp
+    wait_quiet();
+    ts_jump = int'(16'hF800 - ts_now);
+    wait_cycles(4);
+    stream.delete();
+    repeat (20)
+      add_datagram(stream, random_key(random_proto()), 2);
+    repeat (4)
+      later_parts(stream, random_key(random_proto()), 3);
+    send_stream(stream);
+    wait_quiet();
+    jump_and_idle(18 * 256, SCRUB_PERIOD + 40);
+    check_counters("ageing");
+  endtask
+
+  // OUTPUT BACKPRESSURE
+  task automatic test_backpressure();
+    nat_record stream [$];
+    cycle_limit = 60000;
+    start(8);
+    mixed_traffic(stream, 3000);
+    ready_mode = READY_BURSTS;
+    send_stream(stream, 3, 5);
+    wait_sent();
+    stream.delete();
+    mixed_traffic(stream, 2000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    send_stream(stream);
+    wait_sent();
+    stream.delete();
+    mixed_traffic(stream, 2000);
+    ready_percent = 85;
+    send_stream(stream, 2, 0);
+    wait_sent();
+    stream.delete();
+    ready_mode = READY_HIGH;
+    mixed_traffic(stream, 1000);
+    send_stream(stream, 20, 0);
+    wait_quiet();
+    release_open_lists();
+    check_counters("backpressure");
+  endtask
+
+  // REGISTERS AND POOL TABLE
+  function automatic nat_record pooled_packet(bit [5:0] pool, bit first);
+    return make_descriptor(random_key(random_proto()), first, 0, 1, pool, 16'(random.word()), random.chance(5));
+  endfunction
+
+  task automatic check_pool_table(string what);
+    for (int i = 0; i < 64; i++)
+      apb_check(REG_POOL + 12'(4 * i), 32'hFFFFFFFF, pool_shadow[i], $sformatf("%s, POOL[%0d]", what, i));
+  endtask
+
+  task automatic apb_reset_then_read(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    bit error;
+    bit done;
+    @(negedge apb_clk);
+    #(1ns);
+    apb_rst_n = 0;
+    #(80ns);
+    apb_rst_n = 1;
+    apb_transfer(0, address, 0, data, error, done, 1);
+    if (!done || error || (data & mask) !== (expected & mask))
+      fail($sformatf("%s: read of %h in the first cycle after apb_rst_n: done %0d pslverr %0d data %h", what,
+                     address, done, error, data));
+  endtask
+
+  task automatic test_registers();
+    nat_record stream [$];
+    bit [31:0] data;
+    bit [11:0] unmapped [7] = '{12'h020, 12'h03C, 12'h070, 12'h0FC, 12'h200, 12'h800, 12'hFFC};
+    cycle_limit = 120000;
+    start(0);
+
+    // reset values
+    apb_check(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    apb_check(12'h003, 32'hFFFFFFFF, ID_VALUE, "ID, low address bits ignored");
+    apb_check(REG_CTRL, 32'h1, 32'h1, "CTRL after reset");
+    apb_check(REG_AGE_LIMIT, 32'hFF, 32'h10, "AGE_LIMIT after reset");
+    apb_check(REG_STATUS, 32'hFF, 32'h01, "STATUS after reset");
+    apb_check(REG_BIST_FAIL_LO, 32'hFFFFFFFF, 0, "BIST_FAIL_LO after reset");
+    apb_check(REG_BIST_FAIL_HI, 32'h3, 0, "BIST_FAIL_HI after reset");
+    apb_check(REG_BIST_CYCLES, 32'hFFFFFFFF, 0, "BIST_CYCLES after reset");
+    check_counters("after reset");
+    check_pool_table("after reset");
+
+    // read and write
+    for (int i = 0; i < 64; i++)
+      write_pool(i, random.word());
+    check_pool_table("written");
+    apb_check(REG_POOL + 12'(4 * 37 + 2), 32'hFFFFFFFF, pool_shadow[37], "POOL, low address bits ignored");
+    set_age_limit(8'hA5);
+    apb_check(REG_AGE_LIMIT, 32'hFF, 32'hA5, "AGE_LIMIT written");
+    set_age_limit(8'h10);
+    set_scrub(0);
+    apb_check(REG_CTRL, 32'h1, 32'h0, "CTRL written");
+    set_scrub(1);
+
+    // read-only registers and unmapped addresses
+    apb_write(REG_ID, 32'h0, 1);
+    apb_check(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    apb_write(REG_STATUS, 32'hFFFFFFFF, 1);
+    apb_write(REG_BIST_FAIL_LO, 32'hFFFFFFFF, 1);
+    apb_write(REG_BIST_FAIL_HI, 32'hFFFFFFFF, 1);
+    apb_write(REG_BIST_CYCLES, 32'hFFFFFFFF, 1);
+    apb_write(REG_CNT_IN, 32'h1234, 1);
+    apb_write(REG_CNT_STATUS + 12'h8, 32'h1234, 1);
+    apb_write(REG_CNT_PARKED, 32'h1234, 1);
+    apb_check(REG_STATUS, 32'hFF, 32'h01, "STATUS after a write");
+    apb_check(REG_BIST_FAIL_LO, 32'hFFFFFFFF, 0, "BIST_FAIL_LO after a write");
+    apb_check(REG_BIST_FAIL_HI, 32'h3, 0, "BIST_FAIL_HI after a write");
+    apb_check(REG_BIST_CYCLES, 32'hFFFFFFFF, 0, "BIST_CYCLES after a write");
+    check_counters("after writes to counters");
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1);
+      if (data !== 0)
+        fail($sformatf("unmapped address %h reads %h", unmapped[i], data));
+    end
+
+    // every pool entry in use
+    for (int i = 0; i < 64; i++) begin
+      stream.push_back(pooled_packet(6'(i), 0));
+      add_datagram(stream, random_key(random_proto()), 2);
+      stream[stream.size() - 2].in.xlat_pool = 6'(i);
+      stream.push_back(pooled_packet(6'(i), 1));
+    end
+    send_stream(stream, 5, 5);
+    wait_quiet();
+    release_open_lists();
+
+    // entries rewritten between bursts
+    for (int burst = 0; burst < 3; burst++) begin
+      repeat (12)
+        write_pool(random.range(0, 63), random.word());
+      stream.delete();
+      mixed_traffic(stream, 300);
+      send_stream(stream, 5, 5);
+      wait_quiet();
+    end
+    release_open_lists();
+    check_counters("pool traffic");
+
+    // an APB reset keeps the core side and the traffic
+    set_age_limit(8'h33);
+    set_scrub(0);
+    write_pool(5, 32'hC0A80105);
+    stream.delete();
+    mixed_traffic(stream, 1200);
+    send_stream(stream, 2, 4);
+    wait_cycles(200);
+    apb_reset_then_read(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    wait_cycles(100);
+    apb_reset_then_read(REG_CTRL, 32'h1, 32'h0, "CTRL kept through apb_rst_n");
+    apb_check(REG_AGE_LIMIT, 32'hFF, 32'h33, "AGE_LIMIT kept through apb_rst_n");
+    wait_quiet();
+    check_pool_table("kept through apb_rst_n");
+    release_open_lists();
+    check_counters("kept through apb_rst_n");
+    set_scrub(1);
+
+    // a core reset clears the core side and replays no write
+    write_pool(7, 32'h0A000007);
+    stream.delete();
+    mixed_traffic(stream, 400);
+    send_stream(stream);
+    wait_cycles(150);
+    core_reset_pulse("core reset after configuration");
+    apb_check(REG_CTRL, 32'h1, 32'h1, "CTRL after core reset");
+    apb_check(REG_AGE_LIMIT, 32'hFF, 32'h10, "AGE_LIMIT after core reset");
+    wait_quiet();
+    release_open_lists();
+    check_pool_table("after core reset");
+    repeat (40)
+      @(posedge apb_clk);
+    apb_check(REG_POOL + 12'(4 * 7), 32'hFFFFFFFF, 0, "POOL[7] a while after core reset");
+
+    // accesses while the core is in reset
+    assert_core_reset();
+    apb_check(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID during core reset");
+    apb_read(REG_CTRL, data, 1);
+    apb_write(REG_POOL + 12'(4 * 3), 32'h01020304, 1);
+    apb_read(REG_POOL + 12'(4 * 3), data, 1);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    wait_in_ready("after accesses in core reset");
+    apb_check(REG_POOL + 12'(4 * 3), 32'hFFFFFFFF, 0, "POOL[3] written during core reset");
+    stream.delete();
+    mixed_traffic(stream, 200);
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
+    check_counters("registers");
+  endtask
+
+  // RESETS
+  longint    apb_cycle = 0;
+  realtime   apb_done_at = 0;
+
+  always @(posedge apb_clk) begin
+    apb_cycle++;
+    if (apb_psel && apb_penable && apb_pready === 1'b1)
+      apb_done_at = $realtime;
+  end
+
+  task automatic both_reset_pulse(string what);
+    @(negedge core_clk);
+    #(0.1ns);
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    model.core_reset();
+    foreach (pool_shadow[i])
+      pool_shadow[i] = 0;
+    #(80ns);
+    apb_rst_n = 1;
+    #(random.range(0, 3) * 1ns);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    wait_in_ready(what);
+  endtask
+
+  // A pool write with a reset asserted after step apb_clk cycles of it:
+  // kind 0 core_rst_n, 1 apb_rst_n, 2 both.
+  task automatic reset_in_handshake(int kind, int step);
+    int        index = random.range(0, 63);
+    bit [31:0] old_value = pool_shadow[index];
+    bit [31:0] value = random.word();
+    bit [31:0] replacement = random.word();
+    bit [31:0] data;
+    bit        error;
+    bit        done;
+    realtime   asserted_at = 0;
+    bit        finished_before;
+    fork
+      apb_transfer(1, REG_POOL + 12'(4 * index), value, data, error, done);
+      begin
+        @(negedge apb_clk);
+        repeat (step)
+          @(negedge apb_clk);
+        #(1ns);
+        asserted_at = $realtime;
+        if (kind != 1) begin
+          core_rst_n = 0;
+          model.core_reset();
+          foreach (pool_shadow[i])
+            pool_shadow[i] = 0;
+        end
+        if (kind != 0)
+          apb_rst_n = 0;
+        #(80ns);
+        core_rst_n = 1;
+        apb_rst_n = 1;
+      end
+    join
+    finished_before = done && apb_done_at < asserted_at;
+    if (kind != 1) begin
+      @(posedge core_clk);
+      wait_in_ready($sformatf("reset kind %0d in APB step %0d", kind, step));
+    end
+    case (kind)
+      0: begin
+        if (!done)
+          fail($sformatf("APB write lost when core_rst_n fell in step %0d", step));
+        else if (!finished_before && !error)
+          fail($sformatf("APB write in progress when core_rst_n fell in step %0d ended without pslverr", step));
+        apb_check(REG_POOL + 12'(4 * index), 32'hFFFFFFFF, 0, $sformatf("core reset in APB step %0d", step));
+      end
+      1: begin
+        apb_read(REG_POOL + 12'(4 * index), data);
+        // Carried out at most once: the write may have reached the core
+        // before apb_rst_n fell, but it must not happen twice.
+        if (finished_before ? data !== value : (data !== old_value && data !== value))
+          fail($sformatf("apb reset in APB step %0d: POOL[%0d] reads %h, old %h, written %h", step, index, data,
+                         old_value, value));
+        pool_shadow[index] = data;
+        model.set_pool(index, data);
+      end
+      default:
+        apb_check(REG_POOL + 12'(4 * index), 32'hFFFFFFFF, 0, $sformatf("both resets in APB step %0d", step));
+    endcase
+
+    // no replay
+    repeat (30)
+      @(posedge apb_clk);
+    apb_check(REG_POOL + 12'(4 * index), 32'hFFFFFFFF, pool_shadow[index],
+              $sformatf("reset kind %0d in APB step %0d, a while later", kind, step));
+    write_pool(index, replacement);
+    repeat (30)
+      @(posedge apb_clk);
+    apb_check(REG_POOL + 12'(4 * index), 32'hFFFFFFFF, replacement,
+              $sformatf("reset kind %0d in APB step %0d, after a new write", kind, step));
+  endtask
+
+  task automatic test_resets();
+    nat_record stream [$];
+    bit [31:0] data;
+    bit        error;
+    bit        done;
+    longint    start_cycle;
+    int        length;
+    cycle_limit = 150000;
+    start(8);
+
+    // core reset alone in traffic
+    mixed_traffic(stream, 1500);
+    send_stream(stream, 2, 4);
+    wait_cycles(random.range(200, 600));
+    core_reset_pulse("core reset in traffic");
+    wait_sent();
+    release_open_lists();
+    check_counters("after core reset in traffic");
+
+    // APB reset alone in traffic, with an access in flight
+    stream.delete();
+    mixed_traffic(stream, 1500);
+    send_stream(stream, 2, 4);
+    wait_cycles(random.range(100, 400));
+    fork
+      apb_transfer(0, REG_CNT_IN, 0, data, error, done);
+      begin
+        repeat (random.range(1, 4))
+          @(negedge apb_clk);
+        apb_reset_then_read(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+      end
+    join
+    wait_sent();
+    release_open_lists();
+    check_counters("after apb reset in traffic");
+
+    // both resets in traffic
+    stream.delete();
+    mixed_traffic(stream, 1500);
+    send_stream(stream, 2, 4);
+    wait_cycles(random.range(100, 400));
+    both_reset_pulse("both resets in traffic");
+    apb_check(REG_STATUS, 32'h1, 32'h1, "ready after both resets");
+    wait_sent();
+    release_open_lists();
+    check_counters("after both resets in traffic");
+
+    // a descriptor and an APB access in the first cycle after core_rst_n rises
+    for (int round = 0; round < 3; round++) begin
+      bit [87:0] key = random_key(random_proto());
+      assert_core_reset();
+      send_beat(first_fragment(key), later_fragment(key, 1, 1));
+      #(80ns);
+      core_rst_n = 1;
+      @(negedge apb_clk);
+      apb_transfer(0, round == 0 ? REG_CTRL : REG_AGE_LIMIT, 0, data, error, done, 1);
+      if (!done || error || data[0] !== (round == 0 ? 1'b1 : 1'b0) || (round != 0 && data[7:0] !== 8'h10))
+        fail($sformatf("access in the first cycle after core_rst_n rose: done %0d pslverr %0d data %h",
+                       done, error, data));
+      wait_quiet();
+    end
+    apb_reset_then_read(REG_STATUS, 32'h1, 32'h1, "STATUS");
+    write_pool(9, 32'hAC100009);
+    apb_check(REG_POOL + 12'(4 * 9), 32'hFFFFFFFF, 32'hAC100009, "POOL[9] after apb reset");
+
+    // a core reset during the init sweep
+    assert_core_reset();
+    #(80ns);
+    core_rst_n = 1;
+    wait_cycles(random.range(20, 200));
+    core_reset_pulse("core reset during the init sweep");
+
+    // every reset in every cycle of an APB write
+    start_cycle = apb_cycle;
+    write_pool(1, 32'h11111111);
+    length = int'(apb_cycle - start_cycle);
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step <= length + 1; step++)
+        reset_in_handshake(kind, step);
+
+    // traffic still right
+    for (int i = 0; i < 8; i++)
+      write_pool(random.range(0, 63), random.word());
+    stream.delete();
+    mixed_traffic(stream, 600);
+    send_stream(stream, 2, 4);
+    wait_quiet();
+    release_open_lists();
+    check_counters("resets");
+  endtask
+
+  // MEMORY BIST
+  longint ready_low_run = 0;
+
+  always @(posedge core_clk)
+    if (in_ready === 1'b1)
+      ready_low_run = 0;
+    else
+      ready_low_run++;
+
+  task automatic check_ready_stays(int cycles, string what);
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (in_ready !== 1'b1) begin
+        fail($sformatf("%s: in_ready fell", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_bist(output bit [31:0] status, output bit [31:0] fail_low, output bit [31:0] fail_high,
+                          output bit [31:0] cycles);
+    bit seen_busy = 0;
+    int polls = 0;
+    apb_write(REG_BIST_START, 32'h1);
+    while (ready_low_run < 2000)
+      @(posedge core_clk);
+    // Nothing has been accepted since in_ready fell for the run, so the
+    // flush comes after every accepted descriptor.
+    model.flush();
+    apb_write(REG_BIST_START, 32'h1);
+    forever begin
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (status[1])
+        seen_busy = 1;
+      if (status[2] && !status[1])
+        break;
+      if (polls > 2000) begin
+        fail("BIST never finished");
+        break;
+      end
+    end
+    if (!seen_busy)
+      fail("STATUS never showed BIST busy");
+    apb_read(REG_BIST_FAIL_LO, fail_low);
+    apb_read(REG_BIST_FAIL_HI, fail_high);
+    apb_read(REG_BIST_CYCLES, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    $display("FIGURE bist_groups %0d", status[7:4]);
+    if (cycles == 0 || cycles > 11999)
+      fail($sformatf("BIST_CYCLES %0d, expected 1 to 11999", cycles));
+    if (status[7:4] != 4)
+      fail($sformatf("BIST ran %0d groups, expected 4", status[7:4]));
+    wait_in_ready("after BIST");
+    apb_read(REG_STATUS, status);
+    if (status[3:0] != {status[3], 3'b101})
+      fail($sformatf("STATUS %h once in_ready rose after BIST, expected ready and done", status));
+  endtask
+
+  task automatic test_bist();
+    nat_record stream [$];
+    bit [87:0] known [$];
+    bit [31:0] status;
+    bit [31:0] fail_low;
+    bit [31:0] fail_high;
+    bit [31:0] cycles;
+    int        fault = -1;
+    void'($value$plusargs("sram_fault=%d", fault));
+    cycle_limit = 80000;
+    start(8);
+
+    if (fault >= 0) begin
+      // The stuck bit would corrupt live contexts or parked fragments, so
+      // only unfragmented traffic runs with a fault planted.
+      repeat (200)
+        stream.push_back(unfragmented(random_key(random_proto())));
+      send_stream(stream, 10, 0);
+      wait_quiet();
+      run_bist(status, fail_low, fail_high, cycles);
+      if (status[3])
+        fail("BIST passed with a fault planted");
+      if ($countones({fail_high[1:0], fail_low}) != 1)
+        fail($sformatf("BIST fail bits %h_%h, expected exactly one macro", fail_high[1:0], fail_low));
+      stream.delete();
+      repeat (200)
+        stream.push_back(unfragmented(random_key(random_proto())));
+      send_stream(stream, 10, 0);
+      wait_quiet();
+      check_counters("bist with a fault");
+      return;
+    end
+
+    // contexts, parked fragments, and traffic as BIST starts
+    repeat (40) begin
+      bit [87:0] key = random_key(random_proto());
+      known.push_back(key);
+      add_datagram(stream, key, 2);
+    end
+    repeat (12)
+      later_parts(stream, random_key(random_proto()), 4);
+    send_stream(stream);
+    wait_quiet();
+    stream.delete();
+    mixed_traffic(stream, 600, 0);
+    send_stream(stream, 2, 4);
+    wait_cycles(40);
+    run_bist(status, fail_low, fail_high, cycles);
+    if (!status[3] || fail_low != 0 || fail_high[1:0] != 0)
+      fail($sformatf("BIST failed with no fault planted: STATUS %h, fail bits %h_%h", status, fail_high[1:0],
+                     fail_low));
+    wait_quiet();
+
+    // every context is gone
+    stream.delete();
+    for (int i = 0; i < 10; i++)
+      stream.push_back(later_fragment(known[i], 1, 1));
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
+
+    // an APB reset replays no BIST start
+    stream.delete();
+    repeat (4)
+      later_parts(stream, random_key(random_proto()), 3);
+    send_stream(stream);
+    wait_quiet();
+    apb_reset_then_read(REG_STATUS, 32'hFF, status & 32'hFF, "STATUS kept through apb_rst_n");
+    check_ready_stays(1500, "after apb_rst_n");
+    apb_check(REG_BIST_CYCLES, 32'hFFFFFFFF, cycles, "BIST_CYCLES kept through apb_rst_n");
+    release_open_lists();
+
+    // a core reset clears the results and replays no BIST start
+    core_reset_pulse("core reset after BIST");
+    check_ready_stays(1500, "after core reset");
+    apb_check(REG_STATUS, 32'hFF, 32'h01, "STATUS after core reset");
+    apb_check(REG_BIST_FAIL_LO, 32'hFFFFFFFF, 0, "BIST_FAIL_LO after core reset");
+    apb_check(REG_BIST_FAIL_HI, 32'h3, 0, "BIST_FAIL_HI after core reset");
+    apb_check(REG_BIST_CYCLES, 32'hFFFFFFFF, 0, "BIST_CYCLES after core reset");
+    stream.delete();
+    mixed_traffic(stream, 300);
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
+    check_counters("bist");
+  endtask
+
+  initial begin
+    foreach (pool_shadow[i])
+      pool_shadow[i] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed));
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload":      test_workload();
+      "unfragmented":  test_unfragmented();
+      "fragments":     test_fragments();
+      "out_of_order":  test_out_of_order();
+      "hazards":       test_hazards();
+      "ageing":        test_ageing();
+      "backpressure":  test_backpressure();
+      "registers":     test_registers();
+      "resets":        test_resets();
+      "bist":          test_bist();
+      default:         fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
