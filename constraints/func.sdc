@@ -1,0 +1,3 @@
+# Functional mode: the collars pass the functional inputs.
+set collar_select 0
+source constraints/functional.sdc
