@@ -1,0 +1,200 @@
+source flow/kit.tcl
+
+# NETLIST
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(FLOW_SDC)
+source $rc_tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um_of {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# MEASURED AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# OUTLINE
+# Utilization counts cells and macros over the core.
+set utilization 0.63
+set aspect 1.25
+set core_margin 2.16
+foreach lib [[ord::get_db] getLibs] {
+    set site_object [$lib findSite $site]
+    if {$site_object ne "NULL"} break
+}
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
+initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $tracks_tcl
+
+# CONTEXT MACROS
+# Banks 0 to 3 form the north row and banks 4 to 7 the south row, four ways each, west to
+# east. Ways pair up with their pin edges facing a routing channel, and the pairs stand
+# back to back. Address and control pins sit at one end of each macro, turned to the band.
+set halo 1.5
+set back_gap 3.0
+set context_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend context_macros $inst
+    }
+}
+set context_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $context_macros]
+set context_master [[lindex $context_macros 0] getMaster]
+set macro_width [expr {[$context_master getWidth] / double($dbu)}]
+set macro_height [expr {[$context_master getHeight] / double($dbu)}]
+set pairs_per_row 8
+set channel [expr {($core_width - 2 * $pairs_per_row * $macro_width - ($pairs_per_row - 1) * $back_gap) / $pairs_per_row}]
+puts [format "floorplan: macro channels %.2f um" $channel]
+
+set channels {}
+set index 0
+foreach inst $context_macros {
+    set name [$inst getName]
+    if {![regexp {bank\D*(\d+)} $name -> bank] || ![regexp {way\D*(\d+)} $name -> way]} {
+        set bank [expr {$index / 4}]
+        set way [expr {$index % 4}]
+    }
+    incr index
+    set column [expr {($bank % 4) * 4 + $way}]
+    set pair [expr {$column / 2}]
+    set pair_x [expr {$core_x0 + $pair * (2 * $macro_width + $channel + $back_gap)}]
+    set right [expr {$column % 2}]
+    set x [expr {$pair_x + $right * ($macro_width + $channel)}]
+    if {$bank < 4} {
+        set y [expr {$core_y1 - $macro_height}]
+        set orientation [expr {$right ? "MX" : "R180"}]
+    } else {
+        set y $core_y0
+        set orientation [expr {$right ? "R0" : "MY"}]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    if {$right} {
+        dict set channels $name [list [expr {$pair_x + $macro_width}] $y [expr {$x}] [expr {$y + $macro_height}]]
+    }
+}
+
+# PARK MACROS
+# The two park macros pair up the same way at the east end of the band, under the north
+# row, and leave room at the east edge for the output FIFO.
+set park_east_margin 30.0
+set park_channel 8.0
+set park_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        lappend park_macros $inst
+    }
+}
+set park_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $park_macros]
+set park_master [[lindex $park_macros 0] getMaster]
+set park_width [expr {[$park_master getWidth] / double($dbu)}]
+set park_height [expr {[$park_master getHeight] / double($dbu)}]
+set park_x [expr {$core_x1 - $park_east_margin - 2 * $park_width - $park_channel}]
+set park_y [expr {$core_y1 - $macro_height - $back_gap - $park_height}]
+set left_park [lindex $park_macros 0]
+set right_park [lindex $park_macros 1]
+place_macro -macro_name [$left_park getName] -location [list $park_x $park_y] -orientation R180
+place_macro -macro_name [$right_park getName] -orientation MX \
+    -location [list [expr {$park_x + $park_width + $park_channel}] $park_y]
+dict set channels [$right_park getName] [list [expr {$park_x + $park_width}] $park_y \
+    [expr {$park_x + $park_width + $park_channel}] [expr {$park_y + $park_height}]]
+
+foreach inst [concat $context_macros $park_macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# CHANNEL BLOCKAGES
+# Channels between pin edges carry only the macros' wires.
+dict for {name box} $channels {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
+# ROWS AND TAPS
+# Rows keep the macro halo free, and row pieces too narrow for a tap are dropped.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# PINS
+# Descriptors enter on the west and leave on the east, centred on the band between the
+# macro rows. APB, timestamp, scan, test and resets sit near the middle of the south edge.
+# The core clock enters at the northwest corner and runs south over the first macro on M7.
+set band_y0 [expr {$core_y0 + $macro_height}]
+set band_y1 [expr {$core_y1 - $macro_height}]
+set band_middle [expr {($band_y0 + $band_y1) / 2}]
+set band_half [expr {($band_y1 - $band_y0) / 2 - $halo}]
+set pin_span [format "%.2f-%.2f" [expr {$band_middle - $band_half}] [expr {$band_middle + $band_half}]]
+set south_middle [expr {($core_x0 + $core_x1) / 2}]
+set south_span [format "%.2f-%.2f" [expr {$south_middle - 40}] [expr {$south_middle + 40}]]
+
+set west_pins {}
+set east_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match in_* $name]} {
+        lappend west_pins $name
+    } elseif {[string match out_* $name]} {
+        lappend east_pins $name
+    } elseif {$name ne "core_clk"} {
+        lappend south_pins $name
+    }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:$pin_span
+set_io_pin_constraint -pin_names $east_pins -region right:$pin_span
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_span
+place_pin -pin_name core_clk -layer M7 -location [list [expr {$core_x0 + 8}] $die_y1] -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# CLOCK ROOT
+# The core clock mux, the root of the tree, sits at the northwest corner of the band, right
+# under the clock pin, so that the tree starts where the clock enters.
+set root_x [expr {$core_x0 + 2 * $halo}]
+set root_y [expr {$band_y1 - 2 * $halo}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um_of [$box yMin]] <= $root_y && [um_of [$box yMax]] > $root_y && [um_of [$box xMin]] <= $root_x} {
+        set root_row $row
+    }
+}
+set row_box [$root_row getBBox]
+set x [expr {[$row_box xMin] + 40 * [$site_object getWidth]}]
+foreach inst [$block getInsts] {
+    if {![string match *core_clock_mux* [$inst getName]]} continue
+    $inst setOrient [$root_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + [$site_object getWidth]}]
+}
+
+save_stage floorplan

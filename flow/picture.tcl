@@ -1,0 +1,9 @@
+source flow/kit.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# LAYOUT PICTURE
+save_image -resolution 0.5 $::env(PICTURE_FILE)

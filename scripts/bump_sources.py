@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+BUMP_PITCH = 40.0       # per rail, in x and y
+PAD = 16.0              # pad width over the straps
+POINTS = (-6.0, 0.0, 6.0)
+
+text = open(sys.argv[1]).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+straps = {"VDD": set(), "VSS": set()}
+section = re.search(r"SPECIALNETS.*?END SPECIALNETS", text, re.S).group(0)
+for net_text in section.split("\n    - ")[1:]:
+    net = net_text.split()[0]
+    if net not in straps:
+        continue
+    for width, x0, y0, x1, y1 in re.findall(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", net_text):
+        straps[net].add(float(x0) / units)
+
+print("[power.sources]")
+for index, net in enumerate(("VDD", "VSS")):
+    columns = sorted(straps[net])
+    offset = index * BUMP_PITCH / 2
+    print(f"{net} = [")
+    for column in columns[index % 2::2]:
+        y = BUMP_PITCH / 2 + offset
+        while y < die[3] - PAD / 2:
+            bump = ", ".join(f'["M9", {column:.3f}, {y + step:.3f}]' for step in POINTS)
+            print(f"    {bump},")
+            y += BUMP_PITCH
+    print("]")

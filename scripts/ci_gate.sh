@@ -1,0 +1,88 @@
+#!/bin/bash
+# Usage: ci_gate.sh BUILD_FOLDER PENDING_FILE
+set -uo pipefail
+build=$1
+pending=$2
+passed=0
+failed=0
+
+listed() {
+    [ -f "$pending" ] && grep -q -E "^$1([[:space:]]|$)" "$pending"
+}
+
+judge() {
+    local name=$1 ok=$2 key=$3 figure=$4
+    if [ "$ok" = yes ]; then
+        echo "ci: $name passed ($figure)"
+        passed=$((passed + 1))
+    elif [ -n "$key" ] && listed "$key"; then
+        echo "ci: $name open, listed as $key ($figure)"
+        passed=$((passed + 1))
+    else
+        echo "ci: $name FAILED ($figure)"
+        failed=$((failed + 1))
+    fi
+}
+
+# ROUTED DESIGN
+log=$build/route.log
+if [ ! -f "$log" ]; then
+    echo "ci: no route log in $build"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+setup=$(grep "^worst slack max" "$log" | tail -1 | awk '{print $4}')
+if [ -z "$setup" ]; then
+    judge "setup slack" no "" "no figure in the route log"
+else
+    ok=$(awk -v slack="$setup" 'BEGIN {print (slack >= 0) ? "yes" : "no"}')
+    judge "setup slack" "$ok" "arnstadt_nat:slack" "$setup ps"
+fi
+
+hold=$(grep "^worst slack min" "$log" | tail -1 | awk '{print $4}')
+if [ -z "$hold" ]; then
+    judge "hold slack" no "" "no figure in the route log"
+else
+    ok=$(awk -v slack="$hold" 'BEGIN {print (slack >= 0) ? "yes" : "no"}')
+    judge "hold slack" "$ok" "arnstadt_nat:slack" "$hold ps"
+fi
+
+faults=$(grep -o "check_wiring: [0-9]* faults" "$log" | tail -1 | awk '{print $2}')
+if [ -z "$faults" ]; then
+    judge "unrouted nets" no "" "no wiring check in the route log"
+else
+    judge "unrouted nets" "$([ "$faults" -eq 0 ] && echo yes || echo no)" "" "$faults wiring faults"
+fi
+
+drc=$build/route_drc.rpt
+if [ ! -f "$drc" ]; then
+    judge "router DRC" no "" "no DRC report"
+else
+    markers=$(grep -c -i "violation type" "$drc")
+    judge "router DRC" "$([ "$markers" -eq 0 ] && echo yes || echo no)" "arnstadt_nat:routing" "$markers markers"
+fi
+
+setup_report=$build/route_setup.rpt
+if [ ! -f "$setup_report" ]; then
+    judge "constrained endpoints" no "" "no timing setup report"
+else
+    lines=$(grep -c -v -e '^[[:space:]]*$' "$setup_report")
+    judge "constrained endpoints" "$([ "$lines" -eq 0 ] && echo yes || echo no)" "" "$lines report lines"
+fi
+
+# CHECKS RUN BESIDE EACH OTHER
+# The early sign-off has no open items of its own, and a missing status counts as a failure.
+for check in early equivalence; do
+    status=$(cat "$build/ci_$check.status" 2>/dev/null)
+    key=$check
+    [ "$check" = early ] && key=""
+    case $status in
+        pass) judge "$check" yes "" "done" ;;
+        fail) judge "$check" no "$key" "see its log" ;;
+        *) judge "$check" no "" "not run" ;;
+    esac
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,212 @@
+include = "signoff/arnstadt_nat.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "final"                   # -D layout=place judges an earlier stage's DEF
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/$layout.def"
+gds = "build/flow/arnstadt_nat.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram_model_pkg.sv", "model/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram_model_pkg.sv", "model/fakeram7_64x256.v"]
+
+# SCAN
+# Scan inputs are read only while scan_en is high, which functional and BIST modes hold low.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.270]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow; the RTL leaves scan_in unread and scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stages[1]", "u_apb_reset_sync.stages[1]"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the other side of the handshake, through that side's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n", "u_core_reset_sync.stages[1]", "u_apb_reset_sync.stages[1]"]
+modes = ["bist", "shift"]
+reason = "BIST has the functional reset paths, which func judges; in shift, test mode bypasses the reset synchronizers so that scan drives the resets from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_slave.u_request.request_toggle*", "u_regs.u_core.u_acknowledge.acknowledge_toggle*"]
+reason = "request and acknowledge toggles of the APB to core handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_slave.request_write*", "u_regs.u_slave.request_addr*", "u_regs.u_slave.request_wdata*", "u_regs.u_core.response_*"]
+reason = "command and response words held stable until the partner has seen the synchronized toggle"
+
+# POWER
+# Feed points stand for the bump grid above the block: one bump per rail every 40 um, each
+# on the M9 straps under its pad.
+[power]
+mode = "func"
+
+[power.sources]
+VDD = [
+    ["M9", 11.160, 14.000], ["M9", 11.160, 20.000], ["M9", 11.160, 26.000],
+    ["M9", 11.160, 54.000], ["M9", 11.160, 60.000], ["M9", 11.160, 66.000],
+    ["M9", 11.160, 94.000], ["M9", 11.160, 100.000], ["M9", 11.160, 106.000],
+    ["M9", 11.160, 134.000], ["M9", 11.160, 140.000], ["M9", 11.160, 146.000],
+    ["M9", 11.160, 174.000], ["M9", 11.160, 180.000], ["M9", 11.160, 186.000],
+    ["M9", 11.160, 214.000], ["M9", 11.160, 220.000], ["M9", 11.160, 226.000],
+    ["M9", 11.160, 254.000], ["M9", 11.160, 260.000], ["M9", 11.160, 266.000],
+    ["M9", 51.160, 14.000], ["M9", 51.160, 20.000], ["M9", 51.160, 26.000],
+    ["M9", 51.160, 54.000], ["M9", 51.160, 60.000], ["M9", 51.160, 66.000],
+    ["M9", 51.160, 94.000], ["M9", 51.160, 100.000], ["M9", 51.160, 106.000],
+    ["M9", 51.160, 134.000], ["M9", 51.160, 140.000], ["M9", 51.160, 146.000],
+    ["M9", 51.160, 174.000], ["M9", 51.160, 180.000], ["M9", 51.160, 186.000],
+    ["M9", 51.160, 214.000], ["M9", 51.160, 220.000], ["M9", 51.160, 226.000],
+    ["M9", 51.160, 254.000], ["M9", 51.160, 260.000], ["M9", 51.160, 266.000],
+    ["M9", 91.160, 14.000], ["M9", 91.160, 20.000], ["M9", 91.160, 26.000],
+    ["M9", 91.160, 54.000], ["M9", 91.160, 60.000], ["M9", 91.160, 66.000],
+    ["M9", 91.160, 94.000], ["M9", 91.160, 100.000], ["M9", 91.160, 106.000],
+    ["M9", 91.160, 134.000], ["M9", 91.160, 140.000], ["M9", 91.160, 146.000],
+    ["M9", 91.160, 174.000], ["M9", 91.160, 180.000], ["M9", 91.160, 186.000],
+    ["M9", 91.160, 214.000], ["M9", 91.160, 220.000], ["M9", 91.160, 226.000],
+    ["M9", 91.160, 254.000], ["M9", 91.160, 260.000], ["M9", 91.160, 266.000],
+    ["M9", 131.160, 14.000], ["M9", 131.160, 20.000], ["M9", 131.160, 26.000],
+    ["M9", 131.160, 54.000], ["M9", 131.160, 60.000], ["M9", 131.160, 66.000],
+    ["M9", 131.160, 94.000], ["M9", 131.160, 100.000], ["M9", 131.160, 106.000],
+    ["M9", 131.160, 134.000], ["M9", 131.160, 140.000], ["M9", 131.160, 146.000],
+    ["M9", 131.160, 174.000], ["M9", 131.160, 180.000], ["M9", 131.160, 186.000],
+    ["M9", 131.160, 214.000], ["M9", 131.160, 220.000], ["M9", 131.160, 226.000],
+    ["M9", 131.160, 254.000], ["M9", 131.160, 260.000], ["M9", 131.160, 266.000],
+    ["M9", 171.160, 14.000], ["M9", 171.160, 20.000], ["M9", 171.160, 26.000],
+    ["M9", 171.160, 54.000], ["M9", 171.160, 60.000], ["M9", 171.160, 66.000],
+    ["M9", 171.160, 94.000], ["M9", 171.160, 100.000], ["M9", 171.160, 106.000],
+    ["M9", 171.160, 134.000], ["M9", 171.160, 140.000], ["M9", 171.160, 146.000],
+    ["M9", 171.160, 174.000], ["M9", 171.160, 180.000], ["M9", 171.160, 186.000],
+    ["M9", 171.160, 214.000], ["M9", 171.160, 220.000], ["M9", 171.160, 226.000],
+    ["M9", 171.160, 254.000], ["M9", 171.160, 260.000], ["M9", 171.160, 266.000],
+    ["M9", 211.160, 14.000], ["M9", 211.160, 20.000], ["M9", 211.160, 26.000],
+    ["M9", 211.160, 54.000], ["M9", 211.160, 60.000], ["M9", 211.160, 66.000],
+    ["M9", 211.160, 94.000], ["M9", 211.160, 100.000], ["M9", 211.160, 106.000],
+    ["M9", 211.160, 134.000], ["M9", 211.160, 140.000], ["M9", 211.160, 146.000],
+    ["M9", 211.160, 174.000], ["M9", 211.160, 180.000], ["M9", 211.160, 186.000],
+    ["M9", 211.160, 214.000], ["M9", 211.160, 220.000], ["M9", 211.160, 226.000],
+    ["M9", 211.160, 254.000], ["M9", 211.160, 260.000], ["M9", 211.160, 266.000],
+    ["M9", 251.160, 14.000], ["M9", 251.160, 20.000], ["M9", 251.160, 26.000],
+    ["M9", 251.160, 54.000], ["M9", 251.160, 60.000], ["M9", 251.160, 66.000],
+    ["M9", 251.160, 94.000], ["M9", 251.160, 100.000], ["M9", 251.160, 106.000],
+    ["M9", 251.160, 134.000], ["M9", 251.160, 140.000], ["M9", 251.160, 146.000],
+    ["M9", 251.160, 174.000], ["M9", 251.160, 180.000], ["M9", 251.160, 186.000],
+    ["M9", 251.160, 214.000], ["M9", 251.160, 220.000], ["M9", 251.160, 226.000],
+    ["M9", 251.160, 254.000], ["M9", 251.160, 260.000], ["M9", 251.160, 266.000],
+    ["M9", 291.160, 14.000], ["M9", 291.160, 20.000], ["M9", 291.160, 26.000],
+    ["M9", 291.160, 54.000], ["M9", 291.160, 60.000], ["M9", 291.160, 66.000],
+    ["M9", 291.160, 94.000], ["M9", 291.160, 100.000], ["M9", 291.160, 106.000],
+    ["M9", 291.160, 134.000], ["M9", 291.160, 140.000], ["M9", 291.160, 146.000],
+    ["M9", 291.160, 174.000], ["M9", 291.160, 180.000], ["M9", 291.160, 186.000],
+    ["M9", 291.160, 214.000], ["M9", 291.160, 220.000], ["M9", 291.160, 226.000],
+    ["M9", 291.160, 254.000], ["M9", 291.160, 260.000], ["M9", 291.160, 266.000],
+    ["M9", 331.160, 14.000], ["M9", 331.160, 20.000], ["M9", 331.160, 26.000],
+    ["M9", 331.160, 54.000], ["M9", 331.160, 60.000], ["M9", 331.160, 66.000],
+    ["M9", 331.160, 94.000], ["M9", 331.160, 100.000], ["M9", 331.160, 106.000],
+    ["M9", 331.160, 134.000], ["M9", 331.160, 140.000], ["M9", 331.160, 146.000],
+    ["M9", 331.160, 174.000], ["M9", 331.160, 180.000], ["M9", 331.160, 186.000],
+    ["M9", 331.160, 214.000], ["M9", 331.160, 220.000], ["M9", 331.160, 226.000],
+    ["M9", 331.160, 254.000], ["M9", 331.160, 260.000], ["M9", 331.160, 266.000],
+]
+VSS = [
+    ["M9", 27.160, 34.000], ["M9", 27.160, 40.000], ["M9", 27.160, 46.000],
+    ["M9", 27.160, 74.000], ["M9", 27.160, 80.000], ["M9", 27.160, 86.000],
+    ["M9", 27.160, 114.000], ["M9", 27.160, 120.000], ["M9", 27.160, 126.000],
+    ["M9", 27.160, 154.000], ["M9", 27.160, 160.000], ["M9", 27.160, 166.000],
+    ["M9", 27.160, 194.000], ["M9", 27.160, 200.000], ["M9", 27.160, 206.000],
+    ["M9", 27.160, 234.000], ["M9", 27.160, 240.000], ["M9", 27.160, 246.000],
+    ["M9", 27.160, 274.000], ["M9", 27.160, 280.000], ["M9", 27.160, 286.000],
+    ["M9", 67.160, 34.000], ["M9", 67.160, 40.000], ["M9", 67.160, 46.000],
+    ["M9", 67.160, 74.000], ["M9", 67.160, 80.000], ["M9", 67.160, 86.000],
+    ["M9", 67.160, 114.000], ["M9", 67.160, 120.000], ["M9", 67.160, 126.000],
+    ["M9", 67.160, 154.000], ["M9", 67.160, 160.000], ["M9", 67.160, 166.000],
+    ["M9", 67.160, 194.000], ["M9", 67.160, 200.000], ["M9", 67.160, 206.000],
+    ["M9", 67.160, 234.000], ["M9", 67.160, 240.000], ["M9", 67.160, 246.000],
+    ["M9", 67.160, 274.000], ["M9", 67.160, 280.000], ["M9", 67.160, 286.000],
+    ["M9", 107.160, 34.000], ["M9", 107.160, 40.000], ["M9", 107.160, 46.000],
+    ["M9", 107.160, 74.000], ["M9", 107.160, 80.000], ["M9", 107.160, 86.000],
+    ["M9", 107.160, 114.000], ["M9", 107.160, 120.000], ["M9", 107.160, 126.000],
+    ["M9", 107.160, 154.000], ["M9", 107.160, 160.000], ["M9", 107.160, 166.000],
+    ["M9", 107.160, 194.000], ["M9", 107.160, 200.000], ["M9", 107.160, 206.000],
+    ["M9", 107.160, 234.000], ["M9", 107.160, 240.000], ["M9", 107.160, 246.000],
+    ["M9", 107.160, 274.000], ["M9", 107.160, 280.000], ["M9", 107.160, 286.000],
+    ["M9", 147.160, 34.000], ["M9", 147.160, 40.000], ["M9", 147.160, 46.000],
+    ["M9", 147.160, 74.000], ["M9", 147.160, 80.000], ["M9", 147.160, 86.000],
+    ["M9", 147.160, 114.000], ["M9", 147.160, 120.000], ["M9", 147.160, 126.000],
+    ["M9", 147.160, 154.000], ["M9", 147.160, 160.000], ["M9", 147.160, 166.000],
+    ["M9", 147.160, 194.000], ["M9", 147.160, 200.000], ["M9", 147.160, 206.000],
+    ["M9", 147.160, 234.000], ["M9", 147.160, 240.000], ["M9", 147.160, 246.000],
+    ["M9", 147.160, 274.000], ["M9", 147.160, 280.000], ["M9", 147.160, 286.000],
+    ["M9", 187.160, 34.000], ["M9", 187.160, 40.000], ["M9", 187.160, 46.000],
+    ["M9", 187.160, 74.000], ["M9", 187.160, 80.000], ["M9", 187.160, 86.000],
+    ["M9", 187.160, 114.000], ["M9", 187.160, 120.000], ["M9", 187.160, 126.000],
+    ["M9", 187.160, 154.000], ["M9", 187.160, 160.000], ["M9", 187.160, 166.000],
+    ["M9", 187.160, 194.000], ["M9", 187.160, 200.000], ["M9", 187.160, 206.000],
+    ["M9", 187.160, 234.000], ["M9", 187.160, 240.000], ["M9", 187.160, 246.000],
+    ["M9", 187.160, 274.000], ["M9", 187.160, 280.000], ["M9", 187.160, 286.000],
+    ["M9", 227.160, 34.000], ["M9", 227.160, 40.000], ["M9", 227.160, 46.000],
+    ["M9", 227.160, 74.000], ["M9", 227.160, 80.000], ["M9", 227.160, 86.000],
+    ["M9", 227.160, 114.000], ["M9", 227.160, 120.000], ["M9", 227.160, 126.000],
+    ["M9", 227.160, 154.000], ["M9", 227.160, 160.000], ["M9", 227.160, 166.000],
+    ["M9", 227.160, 194.000], ["M9", 227.160, 200.000], ["M9", 227.160, 206.000],
+    ["M9", 227.160, 234.000], ["M9", 227.160, 240.000], ["M9", 227.160, 246.000],
+    ["M9", 227.160, 274.000], ["M9", 227.160, 280.000], ["M9", 227.160, 286.000],
+    ["M9", 267.160, 34.000], ["M9", 267.160, 40.000], ["M9", 267.160, 46.000],
+    ["M9", 267.160, 74.000], ["M9", 267.160, 80.000], ["M9", 267.160, 86.000],
+    ["M9", 267.160, 114.000], ["M9", 267.160, 120.000], ["M9", 267.160, 126.000],
+    ["M9", 267.160, 154.000], ["M9", 267.160, 160.000], ["M9", 267.160, 166.000],
+    ["M9", 267.160, 194.000], ["M9", 267.160, 200.000], ["M9", 267.160, 206.000],
+    ["M9", 267.160, 234.000], ["M9", 267.160, 240.000], ["M9", 267.160, 246.000],
+    ["M9", 267.160, 274.000], ["M9", 267.160, 280.000], ["M9", 267.160, 286.000],
+    ["M9", 307.160, 34.000], ["M9", 307.160, 40.000], ["M9", 307.160, 46.000],
+    ["M9", 307.160, 74.000], ["M9", 307.160, 80.000], ["M9", 307.160, 86.000],
+    ["M9", 307.160, 114.000], ["M9", 307.160, 120.000], ["M9", 307.160, 126.000],
+    ["M9", 307.160, 154.000], ["M9", 307.160, 160.000], ["M9", 307.160, 166.000],
+    ["M9", 307.160, 194.000], ["M9", 307.160, 200.000], ["M9", 307.160, 206.000],
+    ["M9", 307.160, 234.000], ["M9", 307.160, 240.000], ["M9", 307.160, 246.000],
+    ["M9", 307.160, 274.000], ["M9", 307.160, 280.000], ["M9", 307.160, 286.000],
+    ["M9", 347.160, 34.000], ["M9", 347.160, 40.000], ["M9", 347.160, 46.000],
+    ["M9", 347.160, 74.000], ["M9", 347.160, 80.000], ["M9", 347.160, 86.000],
+    ["M9", 347.160, 114.000], ["M9", 347.160, 120.000], ["M9", 347.160, 126.000],
+    ["M9", 347.160, 154.000], ["M9", 347.160, 160.000], ["M9", 347.160, 166.000],
+    ["M9", 347.160, 194.000], ["M9", 347.160, 200.000], ["M9", 347.160, 206.000],
+    ["M9", 347.160, 234.000], ["M9", 347.160, 240.000], ["M9", 347.160, 246.000],
+    ["M9", 347.160, 274.000], ["M9", 347.160, 280.000], ["M9", 347.160, 286.000],
+]
