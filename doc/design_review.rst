@@ -4,9 +4,14 @@ Arnstadt-NAT design review
 The architecture plan was reviewed against the requirements before design
 work began. Each finding below is a case that was worked through the plan
 and shown to fail. The plan was then fixed. A second review of the changed
-plan found four more cases (S1 to S4), and their fixes are now part of the
-plan and of the Arnstadt-NAT specification. The models of the context
-table reproduce S1 and S4 on the rules before the fix.
+plan found four more cases (S1 to S4). The models of the context table
+reproduce S1 and S4 on the rules before the fix.
+
+For R5 and S1 to S4 the fix column gives the fix as built, which the
+Arnstadt-NAT specification describes. In R5, S1, S2 and S4 it is stricter
+than the plan's. The covering runs are the bench runs named in its section
+Verification and the models ``nat_messages`` and ``nat_pipeline`` of its
+section Model results.
 
 Serious findings would lose, duplicate or mistranslate descriptors, hang
 the block, or miss a target of the built configuration. Minor findings
@@ -35,16 +40,17 @@ First review
      - S6 sees every older change, newest first: the older lane, the window
        (entries written in the previous cycle included), the landed-write
        history, then the digest. Free ways are derived from the same view.
-     - Bench run with each datagram's fragments in adjacent beats and in
-       both lanes. Pipeline model.
+     - Bench run ``hazards`` (fragments of one datagram in adjacent beats
+       and both lanes). ``nat_pipeline``.
    * - R2
      - The pool table was read at S1, but a later fragment learns its pool
        index only at S6, so it left with the address of pool entry 0.
      - serious
      - The pool table is read at S7 with the descriptor's, the context's or
        the release's index, and sits in the east band.
-     - Bench checks of ``ip_src`` and both checksums of later and released
-       fragments against the pool entry of their first fragment.
+     - The bench's checks of ``ip_src`` and both checksums of later and
+       released fragments against the pool entry of their first fragment,
+       in ``fragments`` and ``out_of_order``.
    * - R3
      - The scrubber freed an aged pending context from a stale read while a
        first fragment made it valid. The parked fragments left twice and
@@ -52,9 +58,9 @@ First review
      - serious
      - The scrubber resolves at S6 like a lookup and cancels on any window
        entry, history entry or lane read in flight for the row.
-     - Directed run that ages a pending context as its first fragment
-       arrives. Message model, and its variant without the cancel, which
-       must still fail.
+     - Bench run ``hazards`` (a pending context that ages as its first
+       fragment arrives). ``nat_messages``, and its variant without the
+       cancel, which must still fail.
    * - R4
      - Two lanes with one key cost a bank conflict. Two-fragment datagrams
        sent back to back gave 1.0 descriptor per cycle against the 1.5
@@ -62,24 +68,31 @@ First review
      - serious
      - When both lanes carry one key, lane 1 issues no read and resolves
        from lane 0.
-     - All-fragment run, ``frag_desc_per_cycle`` at least 1.5.
+     - Bench run ``fragments``, ``frag_desc_per_cycle`` at least 1.5.
    * - R5
      - A full window deadlocked at S6. A 17-fragment datagram in one bank
        whose first fragment came last hung the block.
      - serious
-     - Entries are reserved at S2 before the read and retire when their
-       write lands. A write that has waited a cycle takes its bank ahead of
-       lane reads.
-     - Pipeline model with a full window (liveness). Bench run with a long
-       datagram whose first fragment comes last.
+     - Every accepted beat holds window claims from acceptance, and
+       ``in_ready`` falls while claims, entries and the beats that can
+       still arrive would not fit in the 12 entries. S6 never waits for an
+       entry and no beat waits for the window at S2. Lane reads take their
+       bank ahead of window writes. When the window fills, the input
+       stops, reads stop and the writes drain, so there is no deadlock.
+       The plan's rule that a waited write goes ahead of lane reads is
+       dropped.
+     - Bench runs ``out_of_order`` (long datagrams of one bank, first
+       fragments last) and ``hazards`` (full rows rewritten while the
+       window is full). ``nat_pipeline`` with a full window (liveness),
+       which checks the plan's arbitration rather than the RTL's.
    * - R6
      - The scrubber outranked the init sweep and always held one bank, so
        ``in_ready`` never rose after a reset or a BIST run.
      - serious
      - The sweep outranks every other bank user and the scrubber stays off
        until it ends.
-     - Reset runs check that ``in_ready`` rises within 300 cycles. The
-       four-state reset simulation.
+     - Bench run ``resets``, which checks that ``in_ready`` rises within
+       300 cycles, also in the four-state simulator from a random start.
    * - R7
      - Resetting one side of an APB toggle handshake alone made an edge,
        so the core took it as a new command or ran the last one again.
@@ -92,26 +105,28 @@ First review
      - serious
      - BIST first drains the pipeline and releases every pending list as
        ``DROP_FLUSH``, and runs once the park free list is full.
-     - BIST run started with fragments parked, checking that every
-       accepted descriptor leaves exactly once. Message model.
+     - Bench run ``bist``, started with fragments parked, checking that
+       every accepted descriptor leaves exactly once. ``nat_messages``.
    * - R9
      - SRAM inputs failed hold at FF. A register and one AO22 collar cell
        arrive about 52 ps after the clock, against 55 ps of SRAM hold plus
        8 ps of uncertainty. Repair would add delay cells on about 2,000
        SRAM inputs.
      - serious
-     - The SRAM clock pins are clocked a planned offset (about 40 ps) ahead
-       of their request registers. Skew is judged over the registers and
-       insertion delay over all sinks.
-     - Hold at FF in sign-off, the insertion and skew script, the
-       collar-depth script.
+     - The SRAM clock pins are clocked ahead of their request registers.
+       The flow moves each macro to the input of its own leaf buffer, one
+       buffer delay ahead. Skew is judged over the registers and insertion
+       delay over all sinks.
+     - Not closed. Hold at FF in sign-off has not yet been run, and the
+       effect of the offset on hold is not yet measured.
    * - R10
      - The clock trunk could not run on M7 alone, since M7 is vertical and
        the northwest corner of the core lies under a north-row macro.
      - minor
      - M6 carries the horizontal and M7 the vertical trunk legs, with the
        root at the northwest corner of the middle band.
-     - Insertion-delay script at SS.
+     - Not closed. The trunk is not built yet, and the first clock trees
+       had 410 to 440 ps of insertion delay against 380 ps.
    * - R11
      - The descriptor fields added up to 252 bits.
      - minor
@@ -128,9 +143,10 @@ First review
    * - R13
      - ``LANES`` = 1 cannot meet the two throughput goals.
      - minor
-     - The goals assume ``LANES`` = 2. If synthesis calls for one lane, both
-       goals are listed as pending with that reason.
-     - First synthesis cell count in the run table.
+     - ``LANES`` stays 2, and only two lanes are implemented. One lane
+       would not have come nearer the 82,000-cell estimate
+       (Arnstadt-NAT specification, section Size).
+     - First synthesis, 97,748 cells at ``LANES`` = 2.
 
 Second review
 -------------
@@ -153,20 +169,30 @@ Second review
        and opens a second context. One waited write is enough. With two
        (t+1, t+2) the beat resolves at t+7.
      - serious
-     - A history entry is kept until every read that sampled the row before
-       the write landed has resolved at S6.
-     - Pipeline model, and its variant with the three-cycle history, which
-       must still fail. Bench run with the cycle-exact case in the
-       Arnstadt-NAT specification, section Model results.
+     - No issued read is ever held. S1 splits a beat whose two lanes need
+       reads in one bank with different keys into two half-beats, which
+       issue in consecutive cycles. Every read resolves four cycles after
+       it issues, and a landed write stays in the history for two cycles,
+       which is until every read that sampled its row before it landed has
+       resolved. This meets the models' rule that the history is kept
+       until every older read resolves.
+     - ``nat_pipeline``, and its variant with the three-cycle history,
+       which must still fail. Bench run ``hazards`` (a lookup behind a
+       bank conflict and two waiting writes, the case of the Arnstadt-NAT
+       specification, section Model results).
    * - S2
      - Accepted beats held more than 3 cycles in all break the 13-cycle
        latency limit. Four accepted beats, each with two keys in one bank,
        hold the fourth for 4 cycles. A window-full wait at S2 adds to this.
      - serious
-     - S1 detects the conflicts of each beat, and ``in_ready`` falls before
-       the held total of any accepted beat can pass 3 cycles.
-     - ``latency_cycles`` of every bench run, with bank-conflict and
-       window-full runs among them. The models do not cover ``in_ready``.
+     - The only hold is a split, known at S1. ``in_ready`` falls when a
+       beat accepted next could wait more than 3 cycles, counting
+       max(0, n - 2) for the n beats before S2, one for each split among
+       them (a beat counts as a split until S1 has classified it) and one
+       for its own possible split. The window never holds a beat (R5).
+     - ``latency_cycles`` of every bench run, with ``hazards`` (four beats
+       of two keys in one bank) among them. The worst is 13 cycles. The
+       models do not cover ``in_ready``.
    * - S3
      - APB toggle flops that reset to their partner's synchronized value
        replay requests. The synchronized copy lags by two cycles, so a
@@ -174,20 +200,42 @@ Second review
        acknowledgement and the core runs the last command again (a pool
        write or a BIST start).
      - serious
-     - Each reset is synchronized into the other domain, and both toggles
-       are held at 0 while either reset is active. An access pending at a
-       core reset ends with ``apb_pslverr``.
-     - Reset runs that assert each reset alone right after a pool write
-       and a BIST start, in each cycle of the transfer between clocks, and
-       check the pool table, BIST state and APB response.
+     - Each domain combines its own reset with a synchronized copy of the
+       other's. While either is active, both toggles and their
+       synchronizers are held at 0, so both restart from 0 and nothing is
+       replayed. An access pending at a core reset ends with
+       ``apb_pslverr``. One that starts while the core is in reset waits 4
+       ``apb_clk`` cycles and then ends with ``apb_pslverr`` if the core is
+       still in reset.
+     - Bench run ``resets`` (each reset alone and both in every cycle of an
+       APB write, with the pool table and APB response checked) and
+       ``bist`` (no BIST start replayed after either reset).
    * - S4
      - Two fragments park in one cycle into one single-port park macro,
        and the second write is lost. Its fragment is never sent, or the
        release reads stale data.
      - serious
-     - Each park macro has its own write queue. Queued writes take the
-       macro port ahead of release reads, so a release waits for the write
-       of the entry it reads.
-     - Pipeline model, and its variant with one write a cycle and no
-       queue, which must still fail. Bench run that parks two fragments of
-       different keys in one beat with one park macro full.
+     - No write queue. Two fragments park in one cycle only while both
+       park macros have at least 8 free entries, lane 0 to macro 0 and
+       lane 1 to macro 1. Otherwise S1 splits the beat. ``DROP_PARK_FULL``
+       is given only when both macros are full. A release reads a macro
+       only in a cycle where S6 cannot write it, and starts only after the
+       link writes of its S6 cycle have landed.
+     - ``nat_pipeline`` checks the plan's write queue, and its variant
+       with one write a cycle and no queue must still fail. The RTL's
+       stricter rule avoids the collision and is covered by the bench runs
+       ``out_of_order`` (two fragments of different packets parked in one
+       beat with the park buffer nearly full) and ``hazards`` (lane 0 parks
+       a fragment that lane 1's first fragment releases in the same beat).
+
+Open items
+----------
+
+The findings that concern the layout are not closed yet:
+
+- R9. The SRAM clock offset is built by the flow, but its effect on hold
+  has not been measured and hold at FF in sign-off has not yet been run.
+- R10. The clock trunk is not built yet, and the first clock trees had 410
+  to 440 ps of insertion delay against 380 ps.
+- The routed block misses setup by about 426 ps by the flow's estimate on
+  the RTL's own paths. Sign-off of the routed design has not yet been run.

@@ -3,7 +3,7 @@ Arnstadt-NAT integration notes
 
 Arnstadt-NAT is the fragment-aware address rewriter of one pipe, placed
 once in each of the chip's four pipes between session lookup (west) and
-the next stage (east). It is a flat ASAP7 block of about 348 x 278 um with
+the next stage (east). It is a flat ASAP7 block of about 363 x 291 um with
 34 SRAM macros inside. These notes give what chip integration needs. The
 meaning of every port, register and result is in the Arnstadt-NAT
 interface, and the design is described in the Arnstadt-NAT specification.
@@ -53,7 +53,20 @@ from the mean clock arrival at the block's registers. The block's timing
 assumes that every input is driven by a BUFx4_ASAP7_75t_L and that every
 output drives 10 fF. Signal pins use M4 to M7, and the ``core_clk`` pin is on
 M7 at the north edge next to the northwest corner. The supply pins are the
-M9 straps, and M8 and M9 over the block belong to its grid.
+M9 straps, and M8 and M9 over the block belong to its grid. Inside the
+block the grid also has narrow M7 straps under the M9 straps.
+
+Throughput
+----------
+
+The block meets its throughput goals (two descriptors a cycle on
+unfragmented traffic, at least 1.5 on all-fragment traffic) with
+``out_ready`` high. Behind its output register sit 12 beats of FIFO, and
+``in_ready`` falls once 2 beats are held there, so at full rate every stall
+of ``out_ready`` also stops the input for a while. With ``out_ready``
+random at 95%, the all-fragment rate falls to about 1.36 descriptors a
+cycle. The next stage should therefore keep ``out_ready`` high in normal
+operation. The counters read over APB lag the ports by two core cycles.
 
 Clocks
 ------
@@ -78,7 +91,8 @@ The three clocks are asynchronous to each other, and every crossing
 between them is synchronized inside the block. Inside the block the core
 clock has an insertion delay of at most 380 ps and a skew of at most 60 ps
 over the registers at every corner, so the neighbouring stages can balance
-against it. ``ts_now`` must be synchronous to ``core_clk``.
+against it. The insertion delay is not yet met. The first clock trees had
+410 to 440 ps. ``ts_now`` must be synchronous to ``core_clk``.
 
 Resets
 ------
@@ -102,7 +116,10 @@ Descriptors in flight are lost, so the neighbouring stages must be reset
 with it. An APB reset alone clears only the APB slave and keeps all
 traffic and every core-side register. Neither reset replays an earlier
 APB write. While ``core_rst_n`` is low, ``in_ready`` and ``out_valid`` are
-low and APB accesses to core-side registers end with ``apb_pslverr``.
+low. An access to a core-side register that is pending when ``core_rst_n``
+falls ends with ``apb_pslverr``. One that starts while the core is in
+reset waits 4 ``apb_clk`` cycles and ends with ``apb_pslverr`` if the core
+is still in reset then.
 
 Memory BIST
 -----------
@@ -113,8 +130,9 @@ run over APB:
 1. Write 1 to ``BIST_START``. The block lowers ``in_ready``, lets the
    accepted beats leave, and releases every parked fragment as
    ``DROP_FLUSH``. Keep ``out_ready`` high so that the drain ends.
-2. Poll ``STATUS`` until bit 2 (done) is set. A run takes about 10,700
-   core cycles (about 7.3 us), and ``BIST_CYCLES`` gives the exact count.
+2. Poll ``STATUS`` until bit 2 (done) is set. A run takes about 10,550 to
+   10,610 core cycles (about 7.2 us), and ``BIST_CYCLES`` gives the exact
+   count.
 3. Read bit 3 of ``STATUS`` (pass), and ``BIST_FAIL_LO`` and
    ``BIST_FAIL_HI`` for the failing macros.
 
@@ -122,6 +140,19 @@ Every context is gone after a run, so translations of fragments in
 progress are lost. The pool table and the registers are kept. The block
 accepts traffic again when ``in_ready`` rises. BIST is timed in its own
 mode (``bist``), and its IR drop is judged for each group on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - instances
+     - fail bit
+   * - context macro of bank b, way w
+     - ``u_frag.u_bank[b].u_way[w].u_ram``
+     - ``BIST_FAIL_LO`` bit 4 * b + w
+   * - park macro p
+     - ``u_frag.u_park.u_ram[p].u_ram``
+     - ``BIST_FAIL_HI`` bit p
 
 Scan
 ----

@@ -378,7 +378,8 @@ Requests that meet
        fragments leave as ``DROP_FLUSH``, then the memories are tested and
        cleared. Every context is gone afterwards
    * - APB access during core reset
-     - ends with ``apb_pslverr``, except ``ID``
+     - ends with ``apb_pslverr``, except ``ID``, unless the reset ends
+       within four ``apb_clk`` cycles of the access (section Resets)
 
 Registers
 ---------
@@ -509,8 +510,10 @@ domain. While ``core_rst_n`` is low, ``in_ready`` and ``out_valid`` are
 low. While ``apb_rst_n`` is low, ``apb_pready`` is low. After
 ``core_rst_n`` rises, ``in_ready`` rises within 300 ``core_clk`` cycles,
 once the init sweep has written every row free, and ``STATUS`` [0] is set.
-An APB access that is in progress when ``core_rst_n`` falls, or that
-starts while it is low, ends with ``apb_pslverr`` (``ID`` aside). An
+An APB access that is in progress when ``core_rst_n`` falls ends with
+``apb_pslverr`` (``ID`` aside). One that starts while it is low waits up
+to four ``apb_clk`` cycles. It ends with ``apb_pslverr`` if the core is
+still in reset then, and is carried out otherwise. An
 access that was in progress when ``apb_rst_n`` fell gets no response. Its
 write may or may not have reached the core, but it is carried out at most
 once. Neither reset replays an earlier APB write.

@@ -10,7 +10,7 @@ fragment wrote. Fragments that arrive before their first fragment are
 parked and released once it inserts.
 
 The block is built flat in ASAP7 as one level, ``arnstadt_nat``, at
-1.475 GHz (678 ps), with about 82,000 placed cells and 34 SRAM macros. What
+1.475 GHz (678 ps), with about 107,000 cells and 34 SRAM macros. What
 is seen at the ports and registers is given in the Arnstadt-NAT interface,
 and this note does not repeat it. The faults found in the plan and their
 fixes are listed in the Arnstadt-NAT design review.
@@ -32,10 +32,11 @@ and updates the IP and L4 checksums incrementally. A scrubber frees aged
 contexts in bank cycles that nothing else needs.
 
 The block takes two descriptors a cycle on unfragmented traffic and at
-least 1.5 on all-fragment traffic. The sizing parameter ``LANES`` is 2 in
-the built configuration. One lane is accepted by the requirements (one
-descriptor a cycle, about a third fewer cells), but then the two throughput
-goals cannot be met.
+least 1.5 on all-fragment traffic. The sizing parameter ``LANES`` is 2.
+The fragment engine is built for two lanes only, and the parameter sizes
+only the output ports. One lane would be allowed by the requirements (one
+descriptor a cycle), but then neither throughput goal can be met. The
+choice of two lanes is derived in section Size.
 
 Pipeline
 --------
@@ -57,12 +58,12 @@ leave in acceptance order at a fixed latency.
      - west edge
    * - S1
      - R1
-     - classify, key, hash, compare the two lanes' keys, detect a bank
-       conflict between the lanes
+     - classify, key, hash, compare the two lanes' keys, decide whether the
+       beat splits
      - west end of the band
    * - S2
      - R2
-     - reserve window entries, bank arbitration
+     - issue lane reads, window writes and scrubber reads to the banks
      - centre
    * - S3
      - R3
@@ -70,11 +71,12 @@ leave in acceptance order at a fixed latency.
      - bank strip
    * - S4
      - R4
-     - SRAM read, 4-way compare, digest register
+     - SRAM read, 4-way compare, registered hit, free and aged vectors
+       (digest)
      - bank strip
    * - S5
      - R5
-     - digest returns to the centre, window compare
+     - digest returns to the centre, hit way picked, window compare
      - centre
    * - S6
      - R6
@@ -90,24 +92,79 @@ leave in acceptance order at a fixed latency.
      - east end of the band
    * - S9
      - R9
-     - output FIFO head, registered ``out_ready``
+     - output register and output FIFO, registered ``out_ready``
      - east edge
 
 A beat accepted in cycle 0 is in R0 in cycle 1 and in the output register
 R9 in cycle 10, so the latency without a hold is 10 cycles against the 13
 allowed. An accepted beat may therefore be held for 3 cycles in all.
 
-Holds arise only at S2, from a second lane read to the same bank, from a
-window write that has waited and takes the bank ahead of lane reads, and
-from a full window. S1 detects a conflict between the two lanes of a beat
-(one extra S2 cycle). The fragment engine counts the beats accepted but not
-yet past S2 and their conflicts, and lowers ``in_ready`` before a beat
-accepted in the next cycle could be held more than 3 cycles. Because
-``in_ready`` is registered and the skid holds two beats, that decision is
-taken one cycle ahead. From S3 onwards the pipeline never stalls. S6 never
-waits for a window entry because the entry is reserved at S2. A low
-``out_ready`` is absorbed by the output FIFO, whose fill also lowers
-``in_ready``.
+The only hold after S0 is a split at S2. S1 splits a beat into two
+half-beats when both lanes need a read in one bank with different keys.
+It also splits a beat of two lookups while either park macro runs low
+(see Park buffer and release). S2 then issues lane 0 in one cycle and
+lane 1 in the next, and each half travels S3 to S6 on its own. A split
+costs the beat and every beat behind it one cycle. Nothing else stops a
+beat at S2. Lane reads take their bank ahead of window writes and scrubber
+reads, and the window entries of a beat are claimed when it is accepted
+(see Forwarding window and history). From S2 on nothing stalls, so an
+issued read is never held and resolves at S6 exactly four cycles after it
+issues.
+
+The fragment engine bounds the extra wait of every accepted beat at 3
+cycles. It counts the accepted beats that have not yet left S2 (skid, R0
+and R1). A beat accepted in the next cycle behind n such beats waits
+
+- max(0, n - 2) cycles for the beats ahead,
+- one cycle for each split among them, where a beat counts as a split
+  until it sits in R1 and S1 has classified it,
+- one cycle for its own possible split.
+
+``in_ready`` falls when this sum would exceed 3. Because ``in_ready`` is
+registered, the bound is worked out a cycle ahead, once for a beat
+accepted in the current cycle and once for none, and the accept strobe
+only selects between the two results. A low ``out_ready`` is absorbed by
+the output FIFO, whose fill also lowers ``in_ready``.
+
+``in_ready`` also falls while the window could not take the claims of two
+more beats, while the release queue holds 14 lists or more, while released
+descriptors starve (below), during a BIST run and during the init sweep.
+
+Output FIFO
+-----------
+
+Behind the output register sits a FIFO of 12 beats. Up to 11 beats can be
+in flight towards it once ``in_ready`` has fallen, so the output raises its
+hold once 2 beats are held, and ``in_ready`` falls. A beat that carries
+only released descriptors is made only while the output is not holding.
+
+The throughput goals are met with ``out_ready`` high (the bench run
+``fragments`` gives 1.68 descriptors a cycle). With ``out_ready`` random at
+95%, every stall raises the hold at full rate. The table gives the rate
+that we measured on datagrams of two fragments only, which is harder than
+the goal's mix of 2 to 4. At 95% it falls to about 1.36 descriptors a
+cycle (1.15 at 85%). A FIFO of 16 beats keeps about 1.48 at
+95% and 1.46 at 85%, for about 3,500 more cells. We keep 12, since the
+goals are stated with ``out_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO depth
+     - ``out_ready`` 100%
+     - 95%
+     - 85%
+   * - 12 (built)
+     - 1.48
+     - 1.36
+     - 1.15
+   * - 16
+     - 1.49
+     - 1.48
+     - 1.46
+
+The counters of the Arnstadt-NAT interface lag the ports by two cycles,
+since their events and increments are registered for timing.
 
 Context table
 -------------
@@ -144,87 +201,131 @@ rows, so the table holds 8,192 contexts. A context is one 128-bit word.
      - zero
 
 The 512 bits that a bank reads never leave its strip. The 4-way compare
-sits beside the macros and a digest of about 90 bits goes to the centre:
-the hit and free vectors, the fields of the hit entry, and the ages for the
-scrubber.
+sits beside the macros and ends in registered hit, free, aged and aged
+pending vectors (4 bits each). With them the digest register carries the
+state, age and payload of all four ways (40 bits each), about 176 bits a
+bank. S5 picks the fields of the hit way, and for the scrubber the first
+aged pending list, so the SRAM read path ends in one compare.
 
 Forwarding window and history
 -----------------------------
 
 Every change of a context is first an entry of the 12-entry forwarding
-window. An entry holds the bank, row, way mask and new word of a change. It
-is reserved at S2 before the read issues, filled at S6, and retires when its
-SRAM write lands. S6 gives the entry back when the fragment only hits or is
-dropped. When no entry is free the beat waits at S2, so S6 never waits.
+window. An entry holds the bank, row, way mask and new words of a change.
+S6 fills it and it retires when its SRAM write lands. A landed write then
+stays in the history for two cycles. Two writes can land in a cycle, so
+the history has four entries.
 
 S6 resolves each descriptor against the current table. It builds the view
-of its row from the digest, then overlays, oldest first, the landed-write
-history, the window writes (the one in flight to the SRAM included) and
-the change made by the older lane of the same beat. Each entry overrides
-whole contexts of the ways in its mask, so a way that a scrubber entry
-frees counts as free for a later insert. Free ways for an insert are taken
-from this view.
+of its row from the digest, then overlays, oldest first, the history, the
+window entries (those in flight to the SRAM included), the changes that
+S6 made in the previous cycle and, for a lane 1 that shares lane 0's key,
+lane 0's change of the same cycle. The window compare at S5 is registered.
+Each entry overrides whole contexts of the ways in its mask, so a way that
+a scrubber entry frees counts as free for a later insert. Free ways for an
+insert are taken from this view.
 
-The following rules were decided by the models (see Model results):
+Window entries are guaranteed before a beat is accepted. Every accepted
+beat holds two window claims from acceptance. S1 lowers them to the beat's
+exact need (0 to 2, where a lane 1 that shares lane 0's key shares its
+entry), S6 turns a claim into an entry for each change, and gives back the
+claims it does not use. ``in_ready`` falls while claims and entries, plus
+two for a beat accepted in the current cycle and two for one accepted in
+the next, would exceed 12. S6 therefore never waits for an entry, and the
+window never holds a beat at S2.
 
-- A landed write stays in the history until every read that sampled its row
-  before it landed has resolved at S6. This includes a lane-0 digest held
-  while lane 1 of the same beat waits for the bank, and scrubber reads. The
-  plan's fixed three-cycle history loses such writes. With the 3-cycle hold
-  budget, the history needs at most 6 landings per bank.
-- Window writes to one bank issue in the order in which they were resolved.
-  A newer write to a way must never land before an older one, since the
-  SRAM would keep the older word once both left the history.
-- A window write that has waited one cycle takes its bank ahead of lane
-  reads, so writes always drain and the window cannot deadlock.
-- Entries are reserved at S2 in acceptance order, so resolved entries are
-  always older than reserved ones.
+Window writes use the bank cycles that lane reads leave. Two pending
+entries in different banks are chosen a cycle ahead as write candidates,
+and an entry made in the cycle before may take a bank that is left over,
+with at most two writes a cycle. Scrubber reads come last. A new change of
+a way hides the older window and history entries of that way, so at most
+one live entry covers a way, and a superseded entry that has not issued is
+never written. An older word therefore never lands after a newer one.
+
+The window cannot deadlock. A write waits only for lane reads of its own
+bank, and lane reads come only from beats that were accepted. When the
+window fills, the input stops, the accepted beats pass S2 within a few
+cycles, no lane read is left, and the writes drain. The plan's rule that a
+waited write goes ahead of lane reads is not needed.
+
+The following rules were decided by the models (see Model results), and
+the RTL meets them as follows:
+
+- A landed write must stay in the history until every read that sampled
+  its row before it landed has resolved at S6. Since no issued read is
+  ever held, a read that sampled before a landing at the end of cycle y
+  resolves by y + 2, so two cycles of history meet the rule.
+- A newer write to a way must never land before an older one, since the
+  SRAM would keep the older word once both had left the history. The
+  models keep writes in resolve order per bank. The RTL hides every older
+  entry of a way that a newer change covers, which leaves the same words
+  in the SRAM.
+- Resolved entries are always older than claimed ones, since claims are
+  taken in acceptance order.
 
 When both lanes of a beat carry one key, lane 1 issues no read and
 resolves from lane 0's view after lane 0's change. Fragments of one packet
-often share a beat, and this keeps them from costing a bank conflict.
+often share a beat, and this keeps them from costing a split.
 
 Park buffer and release
 -----------------------
 
 The park buffer holds 128 descriptors in two fakeram7_64x256 macros, 64 in
-each. The list links live in a 128 x 7 flop table, and each macro keeps its
-own free entries.
+each. The list links live in a 128 x 7 flop table, and each macro keeps
+its free entries in a ring of 64, so the next free entry is a register.
 
 A park macro has a single port and takes at most one write a cycle
-(decided by the models). Two fragments that park in one cycle are steered
-to different macros where both have a free entry. Otherwise the second
-write waits a cycle in the write queue of its macro, so no fragment is
-dropped as ``DROP_PARK_FULL`` while an entry is free. Park writes take the
-macro port ahead of release reads, and the release engine never reads an
-entry before its write is done.
+(decided by the models). The RTL needs no write queue for this. Two
+fragments park in one cycle only while both macros have at least 8 free
+entries, and then lane 0 parks in macro 0 and lane 1 in macro 1. While
+either macro has fewer than 8, S1 splits every beat of two lookups, so at
+most one fragment parks a cycle and it goes to the macro with more free
+entries. A beat that passed S1 while neither macro was low has at most
+five beats ahead of it, each taking at most one entry of a macro, so both
+macros still have an entry when it parks. A fragment leaves as
+``DROP_PARK_FULL`` only when both macros are full. Park writes go from S6
+straight into the macro's request register.
 
 A first fragment that finds a pending context makes it valid and hands the
 list (head, tail, translation) to the release engine. The scrubber and a
-BIST flush hand lists over in the same way, marked as drops. The release
-engine reads one entry a cycle, follows the links, and frees each entry as
-it reads it. Released descriptors take empty lane slots at S7, either the
-slot of a descriptor that parked or an empty half.
-When released descriptors have waited too long for a slot, the input drops
-``in_ready`` for a beat to make room.
+BIST flush hand lists over in the same way, marked as drops. A list enters
+the release queue (32 lists) a cycle after S6, together with the link
+writes of that S6 cycle, and its first entry is read a cycle later. The
+release engine reads a macro only in a cycle where S6 cannot write it,
+follows the links, and frees each entry as it reads it. A release
+therefore never reads an entry or follows a link that is not yet written,
+also when lane 0 parks a fragment that lane 1 of the same beat releases.
+
+Released descriptors take empty lane slots at S7, either the slot of a
+descriptor that parked or an empty half. When released descriptors have
+waited 4 cycles for a slot, ``in_ready`` falls to make room.
 
 Scrubber
 --------
 
-The scrubber walks every row of every bank. It reads a row in a bank cycle
-that no sweep, write or lane read needs, and only while no beat waits at S2
-(decided by the models, since a scrubber read could otherwise take the
-window entry that the waiting beat needs). Its read resolves at S6 like a
-lookup. It cancels when a window write, a history entry or a lane read in
-S3 to S6 touches the same row, and the row is tried again on a later visit.
-Otherwise it frees the aged contexts of the row through one window entry,
-and hands the list of an aged pending context to the release engine as
-``DROP_AGED``. The scrubber reserves its window entry when its read issues.
+The scrubber walks every row of every bank through two slots of its own,
+A over the even banks and B over the odd banks, each with its own S3 to S6
+registers. A slot reads a row in a bank cycle that no sweep, lane read or
+write candidate needs, and its read resolves at S6 like a lookup. A visit
+cancels when a live window or history entry touches the row, when a lane
+read of the row is in S2 to S5, or when S6 changed the row in the
+previous cycle. Otherwise it frees every aged valid context of the row and
+the first aged pending one, whose list goes to the release engine as
+``DROP_AGED``. A row that keeps an aged context is revisited once the
+visit's own change has left the window and the history (up to four rows
+wait, and a revisit takes the place of a visit of slot A).
+
+The scrubber frees only through spare window entries. A visit takes an
+entry at S6, and only where the claims of the beat accepted in that cycle
+still fit. The window term of ``in_ready`` counts the scrubs that may take
+one. The scrubber never takes an entry that an accepted beat needs.
 
 A context is aged when ``ts_now[15:8]`` minus its age field, modulo 256, is
-greater than ``AGE_LIMIT``. At idle input each bank is free in every cycle,
-so a pass over the 256 rows of all banks takes 256 cycles, well within the
-1,024 cycles that the interface allows.
+greater than ``AGE_LIMIT``. At idle input each slot reads one row a cycle,
+so a pass over the 2,048 rows takes 1,024 cycles, which is the limit that
+the interface allows. Every revisit, and every cycle in which a pending
+write keeps a slot off its bank, lengthens the pass of that slot by one
+cycle.
 
 After a reset or a BIST run the SRAMs hold no defined data. The init sweep
 writes every row free in all banks at once (256 cycles) before ``in_ready``
@@ -234,10 +335,13 @@ it ends.
 Memory BIST
 -----------
 
-The BIST engine runs March C- (10N, ten accesses per address) at core speed through a collar at every
-macro. It broadcasts its commands through a register stage in each bank
-strip and in the park buffer. Each collar compares its own read data and
-keeps a sticky fail bit, so no read data crosses the die for BIST. Group g
+The BIST engine runs March C- (10N, ten accesses per address) at core
+speed through a collar at every macro. It broadcasts its commands through a
+register stage in each bank strip and in the park buffer. Each collar
+compares its own read data and keeps a sticky fail bit, so no read data
+crosses the die for BIST. The macro's read data arrives late in the cycle,
+so the compare is registered per 16-bit slice and the fail bit is set a
+cycle later. Group g
 is way g of all eight banks, which spreads each group over both rows, and
 park macro g runs in group g.
 
@@ -287,9 +391,11 @@ high during the drain.
    * - total
      - 10,688
 
-This leaves about 1,300 cycles against the limit of 12,000. A BIST run
-first lowers ``in_ready``, drains the pipeline and releases every pending
-list as ``DROP_FLUSH``, and starts once the park free lists are full.
+As built, a run takes about 10,550 to 10,610 cycles, depending on the
+drain (10,608 in the bench run ``bist``), which leaves about 1,400 cycles
+against the limit of 12,000. A BIST run first lowers ``in_ready``, drains
+the pipeline and releases every pending list as ``DROP_FLUSH``, and starts
+once the park free lists are full.
 
 The collar adds exactly one logic cell (an AO22, since the kit has no mux
 cell) to every functional SRAM address, data, write enable and chip enable
@@ -322,27 +428,46 @@ northwest corner of the middle band. A trunk of double width and spacing
 (M6 horizontal, M7 vertical) takes the clock to the centre of the band,
 and a balanced tree fans out to the four quadrants. Insertion delay is at
 most 380 ps over every sink, SRAM clock pins included, and skew at most
-60 ps over the registers, at every corner.
+60 ps over the registers, at every corner. The first trees, built without
+the trunk, reached 410 to 440 ps of insertion delay, so this target is not
+yet met.
 
 The SRAMs need 50 ps of hold (55 ps with the double derate of their
 typical-only view), and a register with one collar cell arrives about 52 ps
 after the clock at FF. With 8 ps of hold uncertainty that misses by about
-11 ps on some 2,000 SRAM inputs. The SRAM clock pins are therefore taken
-off the balanced tree and clocked about 40 ps ahead of their request
-registers, which gives about 29 ps of hold margin without delay cells. The
-request path from register to SRAM pin loses those 40 ps of its 678 ps,
-which is easy over one cell, and the read path from the SRAM gains them.
-Skew is judged over the registers and insertion delay over all sinks.
+11 ps on some 2,000 SRAM inputs. The SRAM clock pins are therefore clocked
+ahead of their request registers. The plan asked for about 40 ps, which
+gives about 29 ps of hold margin without delay cells. The request path
+from register to SRAM pin loses the offset from its 678 ps, which is easy
+over one cell, and the read path from the SRAM gains it. Skew is judged
+over the registers and insertion delay over all sinks. The flow keeps each
+macro on the balanced tree and moves its clock pin up to the input of its
+own leaf buffer, so the offset is one buffer delay. Its effect on hold has
+not yet been measured, and the hold check at FF in sign-off has not yet
+been run.
 
 Configuration crosses from the APB domain to the core by a toggle
 handshake, and status comes back the same way with held data. Each reset
 is asserted asynchronously and released through a two-flop synchronizer in
-its own domain. Each reset is also synchronized into the other domain, and
-both toggle flops of every handshake are held at 0 while either reset is
-active, so a reset of one side makes no edge and replays no command. The
-synchronized reset drops the domain's handshake outputs (``in_ready``,
-``out_valid``, ``apb_pready``) through one gate. Other flops reset
-synchronously, since ASAP7 scan flops have no asynchronous reset.
+its own domain. The synchronized reset drops the domain's handshake
+outputs (``in_ready``, ``out_valid``, ``apb_pready``) through one gate.
+Other flops reset synchronously, since ASAP7 scan flops have no
+asynchronous reset.
+
+Each domain combines its own synchronized reset with a synchronized copy
+of the other domain's, which gives it a link reset. A reset of either side
+asserts the link reset in both domains at once, since both synchronizers
+assert asynchronously. While either link reset is active, the request and
+acknowledge toggles and both their synchronizers are held at 0, the core
+executes no request, and its write strobe is blocked. Both toggles
+therefore restart from 0, no reset makes an edge, and no command is
+replayed, in whichever order the resets are released. An access pending
+when ``core_rst_n`` falls ends with ``apb_pslverr``, also when the core's
+response is already on the bus in that cycle. An access that starts while
+the APB side sees the core in reset waits up to 4 ``apb_clk`` cycles, which
+covers a core reset that has just ended passing both synchronizers, and
+then ends with ``apb_pslverr`` if the core is still in reset. Otherwise it
+goes ahead as usual.
 
 The minimum reset lengths are given in the Arnstadt-NAT interface, section
 Resets. Eight ``apb_clk`` cycles cover the two-flop synchronizer of either
@@ -391,30 +516,36 @@ their pins on one long edge, with address and control at one end.
      - 33.25 x 46.8 um, 1,556.1 um2, 2 of them 3,112 um2
    * - macros
      - 48,056 um2
-   * - standard cells (estimate)
-     - about 13,000 um2
+   * - standard cells, from synthesis
+     - about 15,700 um2
    * - core at 63% (cells and macros over core)
-     - about 97,000 um2
-   * - outline at 1.25:1
-     - about 348 x 278 um
+     - about 101,000 um2
+   * - core at 1.25:1
+     - 358.5 x 287.0 um in the first route
+   * - die
+     - core plus 2.16 um on every side, about 363 x 291 um
    * - north and south macro rows
      - 84 um each
    * - middle band
-     - about 110 um
+     - about 119 um
    * - routing channel per macro pair
-     - about 7.4 um, halos included
+     - about 8.75 um, halos included
+
+The context macro of bank b, way w is the instance
+``u_frag.u_bank[b].u_way[w].u_ram``, and park macro p is
+``u_frag.u_park.u_ram[p].u_ram``.
 
 Banks 0 to 3 form the north row and banks 4 to 7 the south row, four ways
 each, flush with the core edge. A row holds 16 macros (267.5 um). Ways are
 mirrored in pairs so that their pin edges face a routing channel, and the
-pairs stand back to back 3 um apart. The remaining width, 348 - 267.5 -
-7 x 3 = 59.5 um, gives eight channels of about 7.4 um each, of which 3 um
+pairs stand back to back 3 um apart. The remaining width, 358.5 - 267.5 -
+7 x 3 = 70 um, gives eight channels of about 8.75 um each, of which 3 um
 are the two 1.5 um halos. The channels carry a hard placement blockage. The
 rows are turned so that the address and control pins of every macro lie at
 the band. The macros block only M1 to M4, so pin escape and north-south
 signals also use M5 to M7 over them.
 
-The middle band, about 278 - 2 x 84 = 110 um tall, runs the full width.
+The middle band, about 287 - 2 x 84 = 119 um tall, runs the full width.
 Bank strips line its north and south edges under their banks (request and
 digest registers, collar cells, compares). The west end holds the clock
 root, the input registers and the classifier. The centre holds arbitration,
@@ -425,16 +556,23 @@ engine, pool table, rewriter and output FIFO.
 ``in_*`` pins sit on the west edge and ``out_*`` pins on the east edge,
 both centred on the band. APB, timestamp, scan and test pins sit near the
 middle of the south edge and reach the band over the south row on M5 and
-M7. The outline is fixed from the measured area at RTL freeze.
+M7. The outline follows from the cell area that synthesis measures, so it
+is fixed at RTL freeze.
 
 Power
 -----
 
-M1 and M2 rails run along the rows. Straps on M8 and M9 carry the grid, with
-via stacks down to the rails and to the macros' M4 supply bars. Signals stay
-on M1 to M7. IR drop is judged at feed points on the M9 straps that stand
-for the chip's bump grid over the block, 40 um apart per rail, which gives
-about 9 x 7 = 63 feed points per rail. Since the block is flat, the whole
+M1 and M2 rails run along the rows. Straps on M8 (east to west) and M9
+(north to south) carry the grid, and the M9 straps are the block's supply
+pins. The plan had M8 and M9 straps only, but the grid could not be built
+that way, since the rails and M8 run alike and the M8 straps need a
+vertical layer below them for their vias. Narrow M7 straps (0.544 um) under
+the M9 straps therefore take the vias down to the rails and to the macros'
+M4 supply bars. Signals are routed on M2 to M7.
+
+IR drop is judged at feed points on the M9 straps that stand for the
+chip's bump grid over the block, 40 um apart per rail, which gives about
+9 x 7 = 63 feed points per rail. Since the block is flat, the whole
 static budget of 3% per rail is ours, 21 mV at the nominal 0.7 V. In
 ``func`` the macros alone draw about 144 mA at 0.7 V, or about 2.3 mA per
 feed point.
@@ -462,12 +600,39 @@ abstract SRAM views are estimates.
 Size
 ----
 
-We expect about 20,000 flops (pipelines of 512 bits a stage, request and
-write-data registers at the macros, window, link table, pool table, output
-FIFO) and about 60,000 other cells at ``LANES`` = 2, near the estimate of
-82,000. One lane halves the pipelines and the window compares. The first
-synthesis counts the cells, and ``LANES`` is then set within 1 to 2 to come
-nearest 82,000.
+The plan estimated about 20,000 flops and 60,000 other cells at ``LANES``
+= 2, near the estimate of 82,000, and set ``LANES`` within 1 to 2 from the
+count of the first synthesis. That synthesis counted 97,748 cells and
+26,170 registers at ``LANES`` = 2 (run record First synthesis and
+placement). Since then the RTL has grown to the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first synthesis
+     - as built
+   * - cells
+     - 97,748
+     - about 107,000
+   * - registers
+     - 26,170
+     - 26,000 to 28,000
+   * - area with the 34 macros
+     - 62,469 um2
+     - about 63,800 um2
+   * - macros
+     - 48,056 um2
+     - 48,056 um2
+
+``LANES`` stays 2. One lane is not implemented, the throughput goals need
+two, and one lane would not have come nearer 82,000. A single lane halves
+the pipelines and the window compares but keeps the macros, the banks'
+compares and the park buffer, so we estimate two thirds of the cells.
+That is about 65,000 at the first synthesis, about as far below 82,000
+as two lanes were above it, so one lane is no nearer. Today it would be
+about 67,000 to 71,000. Both sizes are well inside the specification's
+cell limit.
 
 Model results
 -------------
@@ -486,12 +651,12 @@ earlier rules and checks that each still gives its counterexample.
      - size
      - states
      - time
-   * - messages
+   * - ``nat_messages``
      - 1 row, 2 ways, 2 keys of 3 fragments, 2 park entries, 2 messages in
        flight, release, scrubber, ageing, BIST drain and sweep
      - 1,282,172
      - 20 s
-   * - pipeline
+   * - ``nat_pipeline``
      - S2 to S6 cycle by cycle, 2 lanes, 1 bank, 1 row, 2 ways, window of 3,
        history, 2 park entries in one macro, release, scrubber, ageing,
        keys of 3 and 2 fragments
@@ -507,20 +672,29 @@ pipeline model also checks that every resolve sees the current row. A
 message that a state does not expect is an error. Full window, full park
 buffer, two park writes queued at one macro, a release waiting for a park
 write, a beat held at S2 for more than 3 cycles and a history entry kept
-past 3 cycles are all reached. The long holds come from window-full waits
-and waited writes, which the ``in_ready`` rule of the Pipeline section must
-keep within the budget.
+past 3 cycles are all reached.
 
-Writing the models, we had to decide the following, and the RTL follows:
+The models check the plan's arbitration, in which a beat can wait at S2
+for its bank or for the window, a write that has waited goes ahead of lane
+reads, and each park macro has a write queue. The RTL uses stricter rules
+that avoid these waits and collisions. It never holds an issued read, no
+beat waits for the window, and two park writes never meet in one macro
+(sections Pipeline, Forwarding window and history, Park buffer and
+release). The models do not contain these rules of the RTL, so the bench
+is their check, at full size.
+
+Writing the models, we had to decide the following:
 
 - A read samples the row at the address edge that ends S3, and a write
-  lands at the same edge of its own S3 cycle. Seen from S6, a read issued
-  in cycle t misses the writes that land at the ends of cycles t+1 to t+3,
-  which is why the history holds three cycles when nothing is held.
+  lands at the same edge of its own S3 cycle. In the models a read can be
+  held after it issued, so the history must be kept until every older
+  read has resolved. In the RTL a read resolves exactly four cycles after
+  it issues, and two cycles of history meet the same rule.
 - Window entries are whole-context overrides (or a way mask with the new
   words), applied oldest first, rather than a set of claimed ways.
-- The scrubber takes one window entry and frees through it. It waits while
-  a beat waits at S2.
+- In the models the scrubber takes one window entry when its read issues,
+  frees through it, and waits while a beat waits at S2. In the RTL a visit
+  takes a spare entry at S6 (section Scrubber).
 - A list dropped by the scrubber or a BIST flush may still be in the
   release queue when the same key's first fragment inserts a new valid
   context. That is allowed, since the order of released fragments is free.
@@ -533,14 +707,16 @@ Writing the models, we had to decide the following, and the RTL follows:
    * - rule checked
      - earlier rule
      - counterexample, which the bench repeats at full size
-   * - history kept until every older read resolved
+   * - history kept until every older read resolved (the RTL holds no
+       issued read)
      - history of 3 cycles
      - Beat A carries K's first fragment. Beat B, accepted 5 cycles later,
        carries a later fragment of K in lane 0 and another key of the same
        bank in lane 1. B's lane 0 reads at t, K's waited write takes the
        bank at t+1, and B's lane 1 reads at t+2. B resolves at t+6 and
        misses K.
-   * - park write queue per macro
+   * - park write queue per macro (the RTL steers two parks to different
+       macros instead)
      - two park writes a cycle to a single-port macro
      - Two later fragments of new keys park in one beat into one macro.
        The second write is lost and its release reads an unwritten entry.
@@ -556,9 +732,10 @@ Writing the models, we had to decide the following, and the RTL follows:
 
 The models leave out unfragmented descriptors, S0, S1 and the skid,
 ``in_ready`` and so the 13-cycle limit, S7 onwards and the slots for
-released descriptors, more than one bank and row, the hash, the second park
-macro, the pool table, ``DROP_NO_XLAT``, ``DROP_NO_ROOM`` (two keys in two
-ways never fill the row), resets, and the arithmetic of ``ts_now`` (ageing
+released descriptors, the split of a beat and the window claims, more
+than one bank and row, the hash, the second park macro, the pool table,
+``DROP_NO_XLAT``, ``DROP_NO_ROOM`` (two keys in two ways never fill the
+row), resets, and the arithmetic of ``ts_now`` (ageing
 is a free event per key). The pipeline model has no BIST. The scrubber
 frees one context a visit in the pipeline model, and the window has 3
 entries rather than 12, which makes a full window common. The bench covers
@@ -569,10 +746,43 @@ Verification
 
 The self-checking testbench is written from this specification and the
 Arnstadt-NAT interface by another author than the RTL, with its own
-transaction-level reference model. Its runs include a sustained mixed
-workload (which also gives the activity for power), unfragmented traffic,
-all-fragment traffic (datagrams of 2 to 4 fragments with random keys, sent
-back to back), out-of-order fragments, the counterexamples of the models
-above, bank-conflict and window-full traffic, resets alone and together in
-mid-traffic, and a BIST run with fragments parked and one faulty macro.
-Every run reports the worst latency of a descriptor that does not park.
+transaction-level reference model. Every run reports the worst latency of
+a descriptor that does not park.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained mixed traffic, which also gives the activity for power
+   * - ``unfragmented``
+     - unfragmented traffic at full rate
+   * - ``fragments``
+     - datagrams of 2 to 4 fragments with random keys, sent back to back
+   * - ``out_of_order``
+     - first fragments last, long datagrams in one bank, the park buffer
+       filled past 128 entries, two fragments of different packets parked
+       in one beat while it refills
+   * - ``hazards``
+     - fragments of one datagram in adjacent beats and both lanes, a lookup
+       behind a bank conflict and waiting writes, four beats of two keys in
+       one bank, full rows rewritten while the window is full, a pending
+       context that ages as its first fragment arrives
+   * - ``ageing``
+     - full rows, ageing at and past the limit, refresh, scrubber off and
+       on, timestamp wrap
+   * - ``backpressure``
+     - ``out_ready`` in bursts and random at 30% and 85%
+   * - ``registers``
+     - registers and the pool table over APB
+   * - ``resets``
+     - each reset alone and both in traffic, in every cycle of an APB
+       write, during the init sweep
+   * - ``bist``
+     - a run with contexts and fragments parked, and one with a faulty
+       macro
+
+All ten runs pass. The worst latency is 13 cycles in ``workload``,
+``fragments``, ``out_of_order``, ``hazards`` and ``ageing``, so these
+runs reach the limit, and 10 in ``unfragmented``.
