@@ -8,8 +8,8 @@ module nat_ctx_arbiter #(
     input  wire                   sweep_active,
     input  wire [7:0]             sweep_row,
 
-    input  wire [1:0]             read_valid,
-    input  wire [5:0]             read_bank,
+    input  wire [1:0]             read_want,       // lane reads before the sweep check
+    input  wire [15:0]            read_bank,       // one-hot per lane
     input  wire [15:0]            read_row,
     input  wire [175:0]           read_key,
 
@@ -36,9 +36,11 @@ module nat_ctx_arbiter #(
 );
 
     // LANE READS
-    // Lane reads never share a bank, because S1 splits such beats.
-    wire [7:0] lane_0_bank = read_valid[0] ? (8'd1 << read_bank[2:0]) : 8'd0;
-    wire [7:0] lane_1_bank = read_valid[1] ? (8'd1 << read_bank[5:3]) : 8'd0;
+    // Lane reads never share a bank, because S1 splits such beats. A lane
+    // read does not go while the sweep runs, and the sweep takes every bank
+    // ahead of it, so the lane banks are formed without the sweep check.
+    wire [7:0] lane_0_bank = {8{read_want[0]}} & read_bank[7:0];
+    wire [7:0] lane_1_bank = {8{read_want[1]}} & read_bank[15:8];
     wire [7:0] read_busy = {8{sweep_active}} | lane_0_bank | lane_1_bank;
 
     // WRITE CANDIDATES
@@ -267,9 +269,9 @@ module nat_ctx_arbiter #(
                                         lane_1_here ? read_row[15:8] :
                                         scrub_a_here ? scrub_row[7:0] :
                                         scrub_here ? scrub_row[15:8] : write_row;
-            assign bank_data[b*128 +: 128] = lane_0_here ? {40'd0, read_key[87:0]} :
-                                             lane_1_here ? {40'd0, read_key[175:88]} :
-                                             sweep_active ? 128'd0 : write_word;
+            assign bank_data[b*128 +: 128] = sweep_active ? 128'd0 :
+                                             lane_0_here ? {40'd0, read_key[87:0]} :
+                                             lane_1_here ? {40'd0, read_key[175:88]} : write_word;
         end
     endgenerate
 

@@ -137,17 +137,34 @@ module nat_ctx_resolve (
 
     // PREVIOUS CHANGES
     // Changes made at S6 in the last cycle are not in the S5 view yet. Their
-    // keys and rows are the S6 lanes' own, so S5 compares them a cycle ahead.
-    reg [1:0] same_row [0:1];
-    reg [1:0] same_key [0:1];
+    // keys and rows are the S6 lanes' own, so S5 compares them a cycle ahead
+    // and registers the bypass selects with the change valid already in them.
+    // The wide field select has its own copy, so the hit path does not carry
+    // its fan-out.
+    reg [1:0] bypass_row [0:1];
+    reg [1:0] bypass_key [0:1];
+    reg [1:0] bypass_fields [0:1];
 
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_ahead
+            wire [1:0] same_row;
+            wire [1:0] same_key;
+
+            assign same_row[0] = (s5_bank[s*3 +: 3] == s6_bank[2:0]) & (s5_row[s*8 +: 8] == s6_row[7:0]);
+            assign same_row[1] = (s5_bank[s*3 +: 3] == s6_bank[5:3]) & (s5_row[s*8 +: 8] == s6_row[15:8]);
+            assign same_key[0] = s5_key[s*88 +: 88] == s6_key[87:0];
+            assign same_key[1] = s5_key[s*88 +: 88] == s6_key[175:88];
+
             always @(posedge clk) begin
-                same_row[s][0] <= (s5_bank[s*3 +: 3] == s6_bank[2:0]) & (s5_row[s*8 +: 8] == s6_row[7:0]);
-                same_row[s][1] <= (s5_bank[s*3 +: 3] == s6_bank[5:3]) & (s5_row[s*8 +: 8] == s6_row[15:8]);
-                same_key[s][0] <= s5_key[s*88 +: 88] == s6_key[87:0];
-                same_key[s][1] <= s5_key[s*88 +: 88] == s6_key[175:88];
+                if (!rst_n) begin
+                    bypass_row[s] <= 2'd0;
+                    bypass_key[s] <= 2'd0;
+                    bypass_fields[s] <= 2'd0;
+                end else begin
+                    bypass_row[s] <= create_valid[1:0] & same_row;
+                    bypass_key[s] <= create_valid[1:0] & same_row & same_key;
+                    bypass_fields[s] <= create_valid[1:0] & same_row & same_key;
+                end
             end
         end
     endgenerate
@@ -202,25 +219,24 @@ module nat_ctx_resolve (
             wire [15:0]  own_port = s6_own_port[s*16 +: 16];
 
             // BYPASS OF LAST CYCLE
-            wire        on_0 = previous_valid[0] & same_row[s][0];
-            wire        on_1 = previous_valid[1] & same_row[s][1];
-            wire [3:0]  by_0 = {4{on_0}} & previous_mask[0];
-            wire [3:0]  by_1 = {4{on_1}} & previous_mask[1];
+            wire [3:0]  by_0 = {4{bypass_row[s][0]}} & previous_mask[0];
+            wire [3:0]  by_1 = {4{bypass_row[s][1]}} & previous_mask[1];
 
             // A lane change always leaves a way valid or pending, never free,
             // and its mask is never empty, so a key match alone selects it.
-            wire        key_0 = on_0 & same_key[s][0];
-            wire        key_1 = on_1 & same_key[s][1];
+            wire        key_0 = bypass_key[s][0];
+            wire        key_1 = bypass_key[s][1];
             wire [3:0]  by_hit = (by_0 & {4{key_0}}) | (by_1 & {4{key_1}});
             wire [3:0]  by_cover = by_0 | by_1;
             wire [3:0]  own_hit = (by_cover & by_hit) | (~by_cover & r5_hit[s]);
             wire [3:0]  own_free = ~by_cover & r5_free[s];
-            wire [39:0] own_fields = key_0 ? previous_word[0][127:88] : (key_1 ? previous_word[1][127:88] : r5_fields[s]);
+            wire [1:0]  hit_state = key_0 ? previous_word[0][89:88] : (key_1 ? previous_word[1][89:88] : r5_fields[s][1:0]);
+            wire [29:0] own_fields = bypass_fields[s][0] ? previous_word[0][119:90] :
+                                     (bypass_fields[s][1] ? previous_word[1][119:90] : r5_fields[s][31:2]);
 
             wire        hit_any = |own_hit;
-            wire [1:0]  hit_state = own_fields[1:0];
-            wire [7:0]  hit_age = own_fields[9:2];
-            wire [21:0] payload = own_fields[31:10];
+            wire [7:0]  hit_age = own_fields[7:0];
+            wire [21:0] payload = own_fields[29:8];
             wire [6:0]  list_head = payload[6:0];
             wire [6:0]  list_tail = payload[13:7];
             wire [3:0]  first_free = own_free & ~(own_free - 4'd1);
@@ -421,13 +437,17 @@ module nat_ctx_resolve (
 
     // LANE CHANGES
     // A follower's change replaces the change that lane 0 made to the same
-    // context, so the pair takes one entry.
+    // context, so the pair takes one entry. The pair shares one key, so only
+    // the fields above the key wait for the late pair select. Lane 1 never
+    // creates beside a follower, so its word goes out unselected.
     wire pair = s6_follow & change_valid[1];
 
     assign create_valid[1:0] = s6_follow ? {1'b0, |change_valid} : change_valid;
     assign create_bank[5:0] = s6_bank;
     assign create_row[15:0] = s6_row;
     assign create_mask[7:0] = pair ? {4'd0, change_mask[7:4]} : change_mask;
-    assign create_word[255:0] = pair ? {128'd0, change_word[255:128]} : change_word;
+    assign create_word[255:128] = change_word[255:128];
+    assign create_word[127:88] = pair ? change_word[255:216] : change_word[127:88];
+    assign create_word[87:0] = change_word[87:0];
 
 endmodule

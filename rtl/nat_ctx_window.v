@@ -25,9 +25,9 @@ module nat_ctx_window #(
     output wire [ENTRIES*128-1:0] entry_word,
 
     // S5 LOOKUP
-    input  wire [5:0]             lookup_bank,
-    input  wire [15:0]            lookup_row,
-    input  wire [175:0]           lookup_key,
+    input  wire [5:0]             ahead_bank,      // lane rows a cycle before S5
+    input  wire [15:0]            ahead_row,
+    input  wire [175:0]           ahead_key,
     output wire [7:0]             lookup_cover,
     output wire [7:0]             lookup_hit,
     output wire [7:0]             lookup_free,
@@ -65,6 +65,7 @@ module nat_ctx_window #(
 
     // ALL ENTRIES AS ONE LIST
     wire [TOTAL-1:0]   all_live;
+    wire [TOTAL-1:0]   all_held;
     wire [TOTAL*3-1:0] all_bank;
     wire [TOTAL*8-1:0] all_row;
     wire [TOTAL*4-1:0] all_mask;
@@ -73,7 +74,8 @@ module nat_ctx_window #(
     genvar i;
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_window_list
-            assign all_live[i] = (state[i] != FREE) & (mask_reg[i] != 4'd0);
+            assign all_held[i] = state[i] != FREE;
+            assign all_live[i] = all_held[i] & (mask_reg[i] != 4'd0);
             assign all_bank[i*3 +: 3] = bank_reg[i];
             assign all_row[i*8 +: 8] = row_reg[i];
             assign all_mask[i*4 +: 4] = mask_reg[i];
@@ -82,7 +84,8 @@ module nat_ctx_window #(
         end
 
         for (i = 0; i < HISTORY; i = i + 1) begin : g_history_list
-            assign all_live[ENTRIES+i] = history_valid[i] & (history_mask[i] != 4'd0);
+            assign all_held[ENTRIES+i] = history_valid[i];
+            assign all_live[ENTRIES+i] = all_held[ENTRIES+i] & (history_mask[i] != 4'd0);
             assign all_bank[(ENTRIES+i)*3 +: 3] = history_bank[i];
             assign all_row[(ENTRIES+i)*8 +: 8] = history_row[i];
             assign all_mask[(ENTRIES+i)*4 +: 4] = history_mask[i];
@@ -314,10 +317,13 @@ module nat_ctx_window #(
     end
 
     // ENTRY UPDATE
-    // A copy of the free flags drives the wide entry loads, so that the
-    // state path does not carry their fan-out.
+    // Copies of the free flags drive the entry loads, one for the row and
+    // mask and one for each quarter of the word, so that neither the state
+    // path nor any one copy carries the fan-out of the whole entry.
     reg [ENTRIES-1:0] free_copy;
+    reg [ENTRIES-1:0] free_word [0:3];
     reg [ENTRIES-1:0] free_next;
+    integer           part;
 
     always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
@@ -327,11 +333,21 @@ module nat_ctx_window #(
         end
     end
 
+    reg [ENTRIES-1:0] free_ahead;      // copy for the lookup compares
+
     always @(posedge clk) begin
         if (!rst_n) begin
             free_copy <= {ENTRIES{1'b1}};
+            free_ahead <= {ENTRIES{1'b1}};
+            for (part = 0; part < 4; part = part + 1) begin
+                free_word[part] <= {ENTRIES{1'b1}};
+            end
         end else begin
             free_copy <= free_next;
+            free_ahead <= free_next;
+            for (part = 0; part < 4; part = part + 1) begin
+                free_word[part] <= free_next;
+            end
         end
     end
 
@@ -357,6 +373,7 @@ module nat_ctx_window #(
     // because a free entry is never read. The late creation data then meets
     // a select that depends on registers only.
     reg [1:0]   rank [0:3];
+    reg [3:0]   rank_from [0:3];       // creation that each rank takes
     reg [2:0]   rank_bank [0:3];
     reg [7:0]   rank_row [0:3];
     reg [3:0]   rank_mask [0:3];
@@ -373,7 +390,8 @@ module nat_ctx_window #(
             rank_mask[r] = 4'd0;
             rank_word[r] = 128'd0;
             for (c = 0; c < 4; c = c + 1) begin
-                if (may_create[c] & (rank[c] == r[1:0])) begin
+                rank_from[r][c] = may_create[c] & (rank[c] == r[1:0]);
+                if (rank_from[r][c]) begin
                     rank_bank[r] = rank_bank[r] | create_bank[c*3 +: 3];
                     rank_row[r] = rank_row[r] | create_row[c*8 +: 8];
                     rank_mask[r] = rank_mask[r] | create_mask[c*4 +: 4];
@@ -384,6 +402,14 @@ module nat_ctx_window #(
     end
 
     wire [ENTRIES*4-1:0] rank_load = rank_all(free_copy);
+    wire [ENTRIES*4-1:0] rank_word_load [0:3];
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_quarter
+            assign rank_word_load[quarter] = rank_all(free_word[quarter]);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
@@ -394,10 +420,17 @@ module nat_ctx_window #(
                               ({8{rank_load[e*4+2]}} & rank_row[2]) | ({8{rank_load[e*4+3]}} & rank_row[3]);
                 mask_reg[e] <= ({4{rank_load[e*4]}} & rank_mask[0]) | ({4{rank_load[e*4+1]}} & rank_mask[1]) |
                                ({4{rank_load[e*4+2]}} & rank_mask[2]) | ({4{rank_load[e*4+3]}} & rank_mask[3]);
-                word_reg[e] <= ({128{rank_load[e*4]}} & rank_word[0]) | ({128{rank_load[e*4+1]}} & rank_word[1]) |
-                               ({128{rank_load[e*4+2]}} & rank_word[2]) | ({128{rank_load[e*4+3]}} & rank_word[3]);
             end else begin
                 mask_reg[e] <= mask_next[e*4 +: 4];
+            end
+
+            for (part = 0; part < 4; part = part + 1) begin
+                if (free_word[part][e]) begin
+                    word_reg[e][part*32 +: 32] <= ({32{rank_word_load[part][e*4]}} & rank_word[0][part*32 +: 32]) |
+                                                  ({32{rank_word_load[part][e*4+1]}} & rank_word[1][part*32 +: 32]) |
+                                                  ({32{rank_word_load[part][e*4+2]}} & rank_word[2][part*32 +: 32]) |
+                                                  ({32{rank_word_load[part][e*4+3]}} & rank_word[3][part*32 +: 32]);
+                end
             end
         end
     end
@@ -436,24 +469,80 @@ module nat_ctx_window #(
         history_word[3] <= history_word[1];
     end
 
+    // ROWS AND KEYS OF THE NEXT LOOKUP
+    // The row and key that every entry holds in the next cycle are known now,
+    // so the lookup compares them a cycle ahead and only liveness waits. A
+    // free entry compares the creation of its rank, and one left without a
+    // creation stays free, so its match is never used.
+    wire [ENTRIES*4-1:0] rank_ahead = rank_all(free_ahead);
+
     // S5 LOOKUP
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lookup
-            wire [2:0]  want_bank = lookup_bank[lane*3 +: 3];
-            wire [7:0]  want_row = lookup_row[lane*8 +: 8];
-            wire [87:0] want_key = lookup_key[lane*88 +: 88];
+            wire [2:0]  next_bank = ahead_bank[lane*3 +: 3];
+            wire [7:0]  next_row = ahead_row[lane*8 +: 8];
+            wire [87:0] next_key = ahead_key[lane*88 +: 88];
 
+            wire [3:0]       create_same;
+            wire [3:0]       create_key;
+            wire [3:0]       rank_same;
+            wire [3:0]       rank_key;
+            reg  [TOTAL-1:0] same_row;
+            reg  [TOTAL-1:0] same_key;
             wire [TOTAL-1:0] on_row;
             wire [TOTAL-1:0] holds_key;
             wire [TOTAL-1:0] is_free;
 
-            for (i = 0; i < TOTAL; i = i + 1) begin : g_entry
-                wire [87:0] stored_key = all_word[i*128 +: 88];
+            wire [ENTRIES-1:0] stored_row;
+            wire [ENTRIES-1:0] stored_key;
 
-                assign on_row[i] = all_live[i] & (all_bank[i*3 +: 3] == want_bank) & (all_row[i*8 +: 8] == want_row);
+            // Each creation is compared before the rank select, which
+            // waits for the claims. A key match also needs a used way, and
+            // only scrub creations, whose words are zero, leave ways free.
+            for (i = 0; i < 4; i = i + 1) begin : g_rank
+                assign create_same[i] = (create_bank[i*3 +: 3] == next_bank) & (create_row[i*8 +: 8] == next_row);
+                assign create_key[i] = (i < 2) & (create_word[i*128 +: 88] == next_key);
+                assign rank_same[i] = |(rank_from[i] & create_same);
+                assign rank_key[i] = |(rank_from[i] & create_key);
+            end
+
+            for (i = 0; i < ENTRIES; i = i + 1) begin : g_stored
+                assign stored_row[i] = (bank_reg[i] == next_bank) & (row_reg[i] == next_row);
+                assign stored_key[i] = (word_reg[i][89:88] != 2'd0) & (word_reg[i][87:0] == next_key);
+            end
+
+            // An entry that lands becomes history with its own row and key,
+            // so the landing entries select the window compares.
+            for (i = 0; i < TOTAL; i = i + 1) begin : g_entry
+                wire same_row_next;
+                wire same_key_next;
+
+                if (i < ENTRIES) begin : g_window_row
+                    assign same_row_next = free_ahead[i] ? |(rank_ahead[i*4 +: 4] & rank_same) : stored_row[i];
+                    assign same_key_next = free_ahead[i] ? |(rank_ahead[i*4 +: 4] & rank_key) : stored_key[i];
+                end else if (i == ENTRIES) begin : g_landing_0_row
+                    assign same_row_next = |(land_0 & stored_row);
+                    assign same_key_next = |(land_0 & stored_key);
+                end else if (i == ENTRIES + 1) begin : g_landing_1_row
+                    assign same_row_next = |(land_1 & stored_row);
+                    assign same_key_next = |(land_1 & stored_key);
+                end else begin : g_history_row
+                    assign same_row_next = (history_bank[i-ENTRIES-2] == next_bank) & (history_row[i-ENTRIES-2] == next_row);
+                    assign same_key_next = (history_word[i-ENTRIES-2][89:88] != 2'd0) &
+                                           (history_word[i-ENTRIES-2][87:0] == next_key);
+                end
+
+                always @(posedge clk) begin
+                    same_row[i] <= same_row_next;
+                    same_key[i] <= same_key_next;
+                end
+
+                // Every lookup term is masked by the entry's ways, so an
+                // entry left with none needs no liveness check here.
+                assign on_row[i] = all_held[i] & same_row[i];
                 assign is_free[i] = all_word[i*128+88 +: 2] == 2'd0;
-                assign holds_key[i] = on_row[i] & ~is_free[i] & (stored_key == want_key);
+                assign holds_key[i] = on_row[i] & same_key[i];
             end
 
             // Fields are gathered per way by row alone, so the wide select

@@ -87,6 +87,7 @@ module nat_frag_engine #(
     reg         p1_second;
     reg [3:0]   p1_op;
     reg [5:0]   p1_bank;
+    reg [15:0]  p1_bank_select;      // one-hot per lane, for the bank requests
     reg [15:0]  p1_row;
     reg         p1_follow;
     reg         p1_split;
@@ -123,6 +124,7 @@ module nat_frag_engine #(
         if (r1_load) begin
             p1_op <= s1_op;
             p1_bank <= s1_bank;
+            p1_bank_select <= {8'd1 << s1_bank[5:3], 8'd1 << s1_bank[2:0]};
             p1_row <= s1_row;
             p1_follow <= s1_follow;
             p1_split <= s1_split;
@@ -147,6 +149,7 @@ module nat_frag_engine #(
     wire [1:0]   slot_issued;
     wire [1:0]   slot_table;
     wire [1:0]   lane_read;
+    wire [1:0]   lane_want;
     wire [175:0] p1_key;
 
     assign slot_issued[0] = p1_valid & issue_ok & ~(p1_split & p1_second);
@@ -155,6 +158,8 @@ module nat_frag_engine #(
     assign slot_table[1] = slot_issued[1] & (p1_op[3:2] != OP_NONE);
     assign lane_read[0] = slot_table[0];
     assign lane_read[1] = slot_table[1] & ~p1_follow;
+    assign lane_want[0] = p1_valid & ~(p1_split & p1_second) & (p1_op[1:0] != OP_NONE);
+    assign lane_want[1] = p1_valid & ~p1_first_half & (p1_op[3:2] != OP_NONE) & ~p1_follow;
     assign p1_key[87:0] = {p1_data[65:34], p1_data[97:66], p1_data[105:98], p1_data[121:106]};
     assign p1_key[175:88] = {p1_data[321:290], p1_data[353:322], p1_data[361:354], p1_data[377:362]};
 
@@ -197,11 +202,17 @@ module nat_frag_engine #(
     wire [4:0]          window_landing;
     wire                window_empty;
 
+    reg  [5:0]   p3_bank;
+    reg  [15:0]  p3_row;
+    reg  [511:0] p3_desc;
     reg  [5:0]   p4_bank;
     reg  [15:0]  p4_row;
     reg  [511:0] p4_desc;
+    wire [175:0] p3_key;
     wire [175:0] p4_key;
 
+    assign p3_key[87:0] = {p3_desc[65:34], p3_desc[97:66], p3_desc[105:98], p3_desc[121:106]};
+    assign p3_key[175:88] = {p3_desc[321:290], p3_desc[353:322], p3_desc[361:354], p3_desc[377:362]};
     assign p4_key[87:0] = {p4_desc[65:34], p4_desc[97:66], p4_desc[105:98], p4_desc[121:106]};
     assign p4_key[175:88] = {p4_desc[321:290], p4_desc[353:322], p4_desc[361:354], p4_desc[377:362]};
 
@@ -225,9 +236,9 @@ module nat_frag_engine #(
         .entry_row       (window_row),
         .entry_mask      (window_mask),
         .entry_word      (window_word),
-        .lookup_bank     (p4_bank),
-        .lookup_row      (p4_row),
-        .lookup_key      (p4_key),
+        .ahead_bank      (p3_bank),
+        .ahead_row       (p3_row),
+        .ahead_key       (p3_key),
         .lookup_cover    (lookup_cover),
         .lookup_hit      (lookup_hit),
         .lookup_free     (lookup_free),
@@ -270,10 +281,25 @@ module nat_frag_engine #(
     wire       shared_key = r1_load & s1_follow;
 
     // A scrub takes an entry at S6 only where the beat accepted in this cycle
-    // still fits, and the hold counts the scrubs that may do so.
+    // still fits, and the hold counts the scrubs that may do so. The pending
+    // entries are compared with the room that the other terms leave, so the
+    // entry count meets a single compare.
     wire [1:0] scrub_may_create;
     wire [5:0] scrub_entries = {5'd0, scrub_may_create[0]} + {5'd0, scrub_may_create[1]};
-    wire       scrub_create_ok = committed + scrub_entries + 6'd3 <= WINDOW;
+    wire [5:0] scrub_base = {1'b0, claims} + scrub_entries + 6'd3 - {5'd0, s6_idle_release[0]} -
+                            {5'd0, s6_idle_release[1]};
+    wire [5:0] scrub_room = WINDOW - scrub_base;
+    reg  [3:0] pending_entries;
+    integer    entry;
+
+    always @(*) begin
+        pending_entries = 4'd0;
+        for (entry = 0; entry < WINDOW; entry = entry + 1) begin
+            pending_entries = pending_entries + {3'd0, window_pending[entry]};
+        end
+    end
+
+    wire       scrub_create_ok = (scrub_base <= WINDOW) & ({2'd0, pending_entries} <= scrub_room);
     wire [5:0] scrub_taken = scrub_create_ok ? scrub_entries : 6'd0;
     wire [5:0] committed_kept = committed - {3'd0, bound_drop} + scrub_taken;
     wire       window_hold_idle = shared_key ? (committed_kept + 6'd1 > WINDOW) : (committed_kept + 6'd2 > WINDOW);
@@ -353,8 +379,8 @@ module nat_frag_engine #(
         .rst_n           (rst_n),
         .sweep_active    (sweep_active),
         .sweep_row       (sweep_row),
-        .read_valid      (lane_read),
-        .read_bank       (p1_bank),
+        .read_want       (lane_want),
+        .read_bank       (p1_bank_select),
         .read_row        (p1_row),
         .read_key        (p1_key),
         .pending         (window_pending),
@@ -419,13 +445,10 @@ module nat_frag_engine #(
     reg [1:0]   p3_claim;
     reg [1:0]   p4_claim;
     reg [5:0]   p2_bank;
-    reg [5:0]   p3_bank;
     reg [5:0]   p5_bank;
     reg [15:0]  p2_row;
-    reg [15:0]  p3_row;
     reg [15:0]  p5_row;
     reg [511:0] p2_desc;
-    reg [511:0] p3_desc;
     reg [511:0] p5_desc;
 
     wire         issue_beat = p1_valid & issue_ok;
@@ -640,7 +663,7 @@ module nat_frag_engine #(
     // PARK BUFFER AND RELEASE ENGINE
     wire         release_read;
     wire [6:0]   release_index;
-    wire [6:0]   link_read_address;
+    wire [127:0] link_read_select;
     wire [6:0]   link_read_data;
     wire [511:0] park_read_data;
     wire [1:0]   slot_free;
@@ -677,7 +700,7 @@ module nat_frag_engine #(
         .link_data         (link_data),
         .read_valid        (release_read),
         .read_index        (release_index),
-        .link_read_address (link_read_address),
+        .link_read_select  (link_read_select),
         .link_read_data    (link_read_data),
         .read_data         (park_read_data),
         .bist_bus          (bist_bus),
@@ -705,7 +728,7 @@ module nat_frag_engine #(
         .macro_busy        (macro_busy),
         .read_valid        (release_read),
         .read_index        (release_index),
-        .link_read_address (link_read_address),
+        .link_read_select  (link_read_select),
         .link_read_data    (link_read_data),
         .read_data         (park_read_data),
         .slot_free         (slot_free),
@@ -721,6 +744,8 @@ module nat_frag_engine #(
     // R6 OUTPUT REGISTER
     // Released fragments fill slots whose descriptor parked or was absent,
     // and a beat of releases alone only goes when the output can take it.
+    // S7 loads a lane only when it is valid, so an empty lane's descriptor
+    // is left unmasked to keep the late leave off a second select level.
     assign slot_free = p5_beat ? ~leave : {2{release_beat_ok}};
 
     reg         r6_valid_reg;
@@ -749,8 +774,7 @@ module nat_frag_engine #(
             wire [255:0] resolved = {own_spare, status[s*4 +: 4], own_fields};
 
             always @(posedge clk) begin
-                r6_desc_reg[s*256 +: 256] <= leave[s] ? resolved :
-                                             emit[s] ? emit_desc[s*256 +: 256] : 256'd0;
+                r6_desc_reg[s*256 +: 256] <= leave[s] ? resolved : emit_desc[s*256 +: 256];
                 r6_pool_reg[s*6 +: 6] <= leave[s] ? pool[s*6 +: 6] : ({6{emit[s]}} & emit_pool[s*6 +: 6]);
                 r6_port_reg[s*16 +: 16] <= leave[s] ? port[s*16 +: 16] : ({16{emit[s]}} & emit_port[s*16 +: 16]);
                 r6_xlat_reg[s] <= leave[s] ? xlat[s] : (emit[s] & emit_xlat[s]);

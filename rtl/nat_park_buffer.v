@@ -30,7 +30,7 @@ module nat_park_buffer #(
     // RELEASE READS
     input  wire                  read_valid,
     input  wire [6:0]            read_index,
-    input  wire [6:0]            link_read_address,
+    input  wire [127:0]          link_read_select,  // one-hot entry
     output wire [6:0]            link_read_data,
     output wire [511:0]          read_data,         // per macro
 
@@ -50,20 +50,22 @@ module nat_park_buffer #(
             wire taken = (park_valid[0] & (park_index[6] == m)) | (park_valid[1] & (park_index[13] == m));
             wire given = read_valid & (read_index[6] == m);
 
-            reg [5:0] ring [0:63];
-            reg [5:0] take_pointer;
-            reg [5:0] give_pointer;
-            reg [6:0] count;
-            integer   k;
+            reg [5:0]  ring [0:63];
+            reg [63:0] take_pointer;      // one-hot
+            reg [5:0]  give_pointer;
+            reg [6:0]  count;
+            reg [5:0]  next_free;
+            integer    k;
+            integer    j;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    take_pointer <= 6'd0;
+                    take_pointer <= 64'd1;
                     give_pointer <= 6'd0;
                     count <= 7'd64;
                 end else begin
                     if (taken) begin
-                        take_pointer <= take_pointer + 6'd1;
+                        take_pointer <= {take_pointer[62:0], take_pointer[63]};
                     end
                     if (given) begin
                         give_pointer <= give_pointer + 6'd1;
@@ -85,9 +87,18 @@ module nat_park_buffer #(
                 end
             end
 
+            // The take pointer is one-hot, so the next free entry is a plain
+            // select of the ring.
+            always @(*) begin
+                next_free = 6'd0;
+                for (j = 0; j < 64; j = j + 1) begin
+                    next_free = next_free | ({6{take_pointer[j]}} & ring[j]);
+                end
+            end
+
             assign free_count[m*7 +: 7] = count;
             assign candidate_valid[m] = count != 7'd0;
-            assign candidate_index[m*7 +: 7] = {m[0], ring[take_pointer]};
+            assign candidate_index[m*7 +: 7] = {m[0], next_free};
         end
     endgenerate
 
@@ -158,7 +169,19 @@ module nat_park_buffer #(
         end
     end
 
-    assign link_read_data = link[link_read_address];
+    // The walker holds its read as one-hot, so no address decode sits
+    // before the next link.
+    reg [6:0] link_selected;
+    integer   n;
+
+    always @(*) begin
+        link_selected = 7'd0;
+        for (n = 0; n < 128; n = n + 1) begin
+            link_selected = link_selected | ({7{link_read_select[n]}} & link[n]);
+        end
+    end
+
+    assign link_read_data = link_selected;
 
     // BIST STRIP
     wire [1:0]  bist_select;

@@ -23,7 +23,7 @@ module nat_release (
     input  wire [1:0]   macro_busy,
     output wire         read_valid,
     output wire [6:0]   read_index,
-    output wire [6:0]   link_read_address,
+    output wire [127:0] link_read_select,
     input  wire [6:0]   link_read_data,
     input  wire [511:0] read_data,
 
@@ -50,18 +50,44 @@ module nat_release (
     // Lists enter the queue a cycle after S6, together with the link writes
     // of the same cycle, so the walker never follows a link not yet written.
     reg [LIST_W-1:0] list_entry [0:LISTS-1];
-    reg [4:0]        list_read;
-    reg [4:0]        list_write;
+    reg [LISTS-1:0]  list_read;       // one-hot
+    reg [LISTS-1:0]  list_write;      // one-hot
     reg [5:0]        list_fill;
     reg [3:0]        pushed;
     reg [LIST_W-1:0] pushed_entry [0:3];
     integer          p;
 
+    // Pushed lists are packed into consecutive queue places. The places and
+    // the count are registered with the lists, so the queue and its fill
+    // count start from registers.
+    reg [2:0] place_next [0:3];
+    reg [2:0] count_next;
+    reg [2:0] place [0:3];
+    reg [2:0] pushed_count;
+    integer   q;
+    integer   r;
+
+    always @(*) begin
+        count_next = 3'd0;
+        for (q = 0; q < 4; q = q + 1) begin
+            place_next[q] = count_next;
+            count_next = count_next + {2'd0, push_valid[q]};
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             pushed <= 4'd0;
+            pushed_count <= 3'd0;
+            for (r = 0; r < 4; r = r + 1) begin
+                place[r] <= 3'd0;
+            end
         end else begin
             pushed <= push_valid;
+            pushed_count <= count_next;
+            for (r = 0; r < 4; r = r + 1) begin
+                place[r] <= place_next[r];
+            end
         end
     end
 
@@ -72,38 +98,50 @@ module nat_release (
         end
     end
 
-    // Pushed lists are packed into consecutive queue places.
-    reg [2:0] place [0:3];
-    reg [2:0] pushed_count;
-    integer   q;
+    // The write place is kept one-hot and rotated by each list's place, so
+    // no adder or decoder sits before the queue's write enables.
+    wire [2*LISTS-1:0] write_twice = {list_write, list_write};
+    reg  [LISTS-1:0]   target [0:3];
+    integer            k;
+    integer            t;
 
     always @(*) begin
-        pushed_count = 3'd0;
-        for (q = 0; q < 4; q = q + 1) begin
-            place[q] = pushed_count;
-            pushed_count = pushed_count + {2'd0, pushed[q]};
+        for (t = 0; t < 4; t = t + 1) begin
+            target[t] = write_twice[(LISTS - {3'd0, place[t]}) +: LISTS];
         end
     end
 
     always @(posedge clk) begin
-        for (p = 0; p < 4; p = p + 1) begin
-            if (pushed[p]) begin
-                list_entry[list_write + {2'd0, place[p]}] <= pushed_entry[p];
+        for (k = 0; k < LISTS; k = k + 1) begin
+            for (p = 0; p < 4; p = p + 1) begin
+                if (pushed[p] & target[p][k]) begin
+                    list_entry[k] <= pushed_entry[p];
+                end
             end
         end
     end
 
     // WALKER
-    reg        walking;
-    reg [6:0]  previous;     // entry read last, whose link leads on
-    reg [6:0]  tail;
-    reg        aged;
-    reg [5:0]  pool;
-    reg [15:0] port;
+    reg         walking;
+    reg [127:0] previous;    // entry read last, one-hot, whose link leads on
+    reg [6:0]   tail;
+    reg         aged;
+    reg [5:0]   pool;
+    reg [15:0]  port;
 
-    wire [LIST_W-1:0] front = list_entry[list_read];
-    wire [4:0]        read_next = list_read + 5'd1;
-    wire              list_waiting = list_fill != 6'd0;
+    // The read place is one-hot as well, so the queue front is a plain select.
+    reg [LIST_W-1:0] front;
+    integer          m;
+
+    always @(*) begin
+        front = {LIST_W{1'b0}};
+        for (m = 0; m < LISTS; m = m + 1) begin
+            front = front | ({LIST_W{list_read[m]}} & list_entry[m]);
+        end
+    end
+
+    wire [LISTS-1:0] read_next = {list_read[LISTS-2:0], list_read[LISTS-1]};
+    wire             list_waiting = list_fill != 6'd0;
 
     reg [1:0] stage_read;
     reg [1:0] stage_write;
@@ -132,11 +170,11 @@ module nat_release (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            list_read <= 5'd0;
-            list_write <= 5'd0;
+            list_read <= {{(LISTS-1){1'b0}}, 1'b1};
+            list_write <= {{(LISTS-1){1'b0}}, 1'b1};
             list_fill <= 6'd0;
         end else begin
-            list_write <= list_write + {2'd0, pushed_count};
+            list_write <= write_twice[(LISTS - {3'd0, pushed_count}) +: LISTS];
             if (load) begin
                 list_read <= read_next;
             end
@@ -156,17 +194,17 @@ module nat_release (
 
     always @(posedge clk) begin
         if (start_walk) begin
-            previous <= front_head;
+            previous <= 128'd1 << front_head;
             tail <= front_tail;
             aged <= front[14];
             pool <= front[20:15];
             port <= front[36:21];
         end else if (walk_issue) begin
-            previous <= walk_index;
+            previous <= 128'd1 << walk_index;
         end
     end
 
-    assign link_read_address = previous;
+    assign link_read_select = previous;
     assign read_valid = issue;
     assign read_index = walking ? walk_index : (list_waiting ? front_head : first_used);
 
