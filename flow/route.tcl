@@ -24,6 +24,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+# The flow leaves scan_en free for hold repair of the shift paths. Sign-off's functional
+# mode holds it low, so the endpoints are checked that way.
+set_case_analysis 0 [get_ports scan_en]
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops > $::env(FLOW_DIR)/route_setup.rpt
 
 save_stage route
