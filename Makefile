@@ -124,7 +124,7 @@ ci:
 	$(MAKE) finish
 	$(MAKE) check-floorplan
 	rm -f $(BUILD)/ci_early.status $(BUILD)/ci_equivalence.status
-	$(MAKE) -k early-ci equivalence-ci
+	$(MAKE) -k -j2 early-ci equivalence-ci
 	bash scripts/ci_gate.sh $(BUILD) signoff/pending
 
 early-ci:

@@ -6,4 +6,4 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # LAYOUT PICTURE
-save_image -resolution 0.5 $::env(PICTURE_FILE)
+save_image -resolution 1.0 $::env(PICTURE_FILE)

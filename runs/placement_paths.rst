@@ -29,6 +29,13 @@ with repair, at four and six threads.
      - -44.8
      - -40.9
      - 67 %
+   * - placement 3
+     - commit 0d980ec, flow of f8b8c86
+     - 107,360
+     - -206.7
+     - -35.1
+     - -39.4
+     - 67 %
 
 Placement 1
 -----------
@@ -64,4 +71,25 @@ freed the delay cells in every stage for hold repair. The flow now frees them on
 while hold is repaired (commit f8b8c86). The remaining groups were the fragment engine's
 R6 descriptor register and window, both fed by the late S6 resolve results.
 
-Not run: clock tree and routing on these two placements, and sign-off.
+Placement 3
+-----------
+
+With the delay cells kept out of setup repair and the late resolve results taken off
+the wide loads, the worst slack rose to -207 ps. The worst path is now the collar's
+slice register, which the placer put far from its macro:
+
+::
+
+    u_frag.u_bank[3].u_way[0].u_ram/rd_out[1]     268.7
+    rebuffer28898 (BUFx2, fan-out 4)              467.3
+    AND4x1, AND5x1                                621.8
+    AND3x1 (13.5 fF)                              777.7
+    u_collar.slice_all_ones[0]/D                  797.3   slack -206.7
+
+Each read bit feeds the bank's way compare in the band and the collar beside the macro,
+and the collar's registers follow the compare into the band. The groups that follow are
+the R6 descriptor register, the resolve fields, the rewriter's S7 words and the digest
+register. Keeping the collar and compare logic in the bank strips (placement regions)
+is the next change to try.
+
+Not run: clock tree and routing on these three placements, and sign-off.
