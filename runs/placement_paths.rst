@@ -89,7 +89,24 @@ slice register, which the placer put far from its macro:
 Each read bit feeds the bank's way compare in the band and the collar beside the macro,
 and the collar's registers follow the compare into the band. The groups that follow are
 the R6 descriptor register, the resolve fields, the rewriter's S7 words and the digest
-register. Keeping the collar and compare logic in the bank strips (placement regions)
-is the next change to try.
+register. Keeping the collar and compare logic in the bank strips is the next change.
+
+Bank strips, a failed attempt
+-----------------------------
+
+We put each bank's named cells (the collar cells and every register under
+``u_frag.u_bank[b]``, 1,085 cells a bank) into an inclusive placement region 12 um tall
+under the bank's macros, on the database of placement 3. Global placement passed, but
+detailed placement stopped:
+
+::
+
+    [ERROR DPL-0036] Detailed placement failed, 1537 sites short: fixed cells,
+    blockages and regions leave too few where these cells may stand.
+
+The strips held about 263 um2 of member cells in about 900 um2 each, so the shortage is
+more likely in how the legalizer counts rows inside a region than in the strips' size.
+We did not find the cause before this record was written, and the flow stays without
+regions.
 
 Not run: clock tree and routing on these three placements, and sign-off.
