@@ -85,7 +85,8 @@
       "+test=backpressure +seed=7",
       "+test=registers +seed=8",
       "+test=resets +seed=9",
-      "+test=bist +seed=10"
+      "+test=bist +seed=10",
+      "+test=hazards +seed=36"
     ]
   },
   "spec": "doc/spec.rst",

@@ -933,6 +933,72 @@ module nat_tb;
     wait_quiet();
   endtask
 
+  // Every beat holds two keys of one bank, so each beat splits and the
+  // bank reads every cycle while the changes of the same ways queue up.
+  // Each new translation of a key takes another pool address, so that a
+  // stale change that survives shows in ip_src.
+  task automatic rewrite_full_rows(int row_total);
+    bit [2:0]  bank = 3'(random.range(0, 7));
+    bit [10:0] rows [$];
+    bit [87:0] keys [$];
+    int        last_pool [$];
+    int        pools [$];
+    nat_record stream [$];
+    foreach (pool_shadow[i]) begin
+      bit distinct = pool_shadow[i] != 0;
+      foreach (pools[j])
+        if (pool_shadow[pools[j]] == pool_shadow[i])
+          distinct = 0;
+      if (distinct)
+        pools.push_back(i);
+    end
+    while (rows.size() < row_total) begin
+      bit [10:0] row = {bank, 8'(random.range(0, 255))};
+      if (model.row_count[row] == 0 && !(row inside {rows}))
+        rows.push_back(row);
+    end
+    for (int i = 0; i < 4 * row_total; i++) begin
+      keys.push_back(steered_key(rows[i / 4], random_proto()));
+      last_pool.push_back(step_pool(0, pools.size()));
+      stream.push_back(rewrite(keys[i], pools, last_pool[i]));
+    end
+    send_stream(stream);
+    wait_quiet();
+    repeat (64) begin
+      int        pair [2];
+      nat_record lanes [2];
+      pair[0] = random.range(0, keys.size() - 1);
+      pair[1] = (pair[0] + random.range(1, keys.size() - 1)) % keys.size();
+      foreach (pair[lane]) begin
+        int key = pair[lane];
+        if (random.chance(70)) begin
+          int next = step_pool(last_pool[key], pools.size());
+          lanes[lane] = rewrite(keys[key], pools, next);
+          last_pool[key] = next;
+        end else begin
+          lanes[lane] = later_fragment(keys[key], 1, 0);
+        end
+      end
+      send_beat(lanes[0], lanes[1]);
+    end
+    wait_quiet();
+    for (int i = 0; i < keys.size(); i += 2)
+      send_beat(later_fragment(keys[i], 2, 1), later_fragment(keys[i + 1], 2, 1));
+    wait_quiet();
+  endtask
+
+  // First fragment with a chosen pool
+  function automatic nat_record rewrite(bit [87:0] key, int pools [$], int next);
+    if (pools.size() < 2)
+      return first_fragment(key);
+    return make_descriptor(key, 1, 0, 1, 6'(pools[next]), 16'(random.word()), random.chance(3));
+  endfunction
+
+  // Any pool of the list but the last
+  function automatic int step_pool(int last, int count);
+    return count < 2 ? 0 : (last + random.range(1, count - 1)) % count;
+  endfunction
+
   task automatic test_hazards();
     nat_record stream [$];
     bit [10:0] indices [4];
@@ -991,6 +1057,12 @@ module nat_tb;
     end
     release_open_lists();
     check_counters("hazards");
+
+    // repeated changes of full rows in one bank while the window is full
+    for (int round = 0; round < 8; round++)
+      rewrite_full_rows(round % 2 == 0 ? 2 : 4);
+    release_open_lists();
+    check_counters("hazards after rewrites");
 
     // a pending context ages as its first fragment arrives
     aged_pending_round(70);
