@@ -81,3 +81,23 @@ around it.
      - 0
      - 
      - CI run ci-1
+   * - placement 3
+     - 0d980ec
+     - placement
+     - -207
+     - -35
+     - -39
+     - 
+     - 
+     - 68,757
+     - Placement paths of the integrated block
+   * - bank strips
+     - 0d980ec
+     - global placement (legalization failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Placement paths of the integrated block
