@@ -128,10 +128,11 @@ ci:
 	bash scripts/ci_gate.sh $(BUILD) signoff/pending
 
 early-ci:
-	if $(MAKE) early; then echo pass; else echo fail; fi > $(BUILD)/ci_early.status
+	if $(MAKE) early; then echo pass > $(BUILD)/ci_early.status; else echo fail > $(BUILD)/ci_early.status; fi
 
 equivalence-ci:
-	if $(MAKE) equivalence; then echo pass; else echo fail; fi > $(BUILD)/ci_equivalence.status
+	if $(MAKE) equivalence; then echo pass > $(BUILD)/ci_equivalence.status; \
+	else echo fail > $(BUILD)/ci_equivalence.status; fi
 
 clean:
 	rm -rf $(BUILD)

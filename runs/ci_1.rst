@@ -41,8 +41,14 @@ and four threads. It is the run that the README's figures come from.
      - PARTIAL, with lock, placement (taps), exceptions, constrained and sdc passing
      - 7 min
    * - equivalence of the routed netlist
-     - see below
-     - one hour budget
+     - inconclusive at the budget, see below
+     - one hour
+   * - gate
+     - failed, see below
+     - 
+   * - whole run
+     - exit 2
+     - 68 min
 
 The routed design has 176,705 cells without fill and taps, 29.5 % of them SLVT. Most of
 the growth over synthesis is hold buffers and the clock tree.
@@ -70,6 +76,36 @@ The CI gate was first run on the routed design of the first route, before
     ci: equivalence FAILED (not run)
     2 passed, 5 failed
 
+Gate
+----
+
+The gate failed the run on three lines:
+
+::
+
+    ci: constrained endpoints FAILED (28099 report lines)
+    ci: early FAILED (not run)
+    ci: equivalence FAILED (not run)
+
+The first is the route-stage check above. The other two were a fault of the Makefile,
+whose status files also caught the output of the early sign-off and the equivalence
+check, so that the gate found no single word in them. The early sign-off had passed
+and the equivalence check had failed. Both faults are mended (commits 98c9e22 and the
+Makefile change after d287b0d). Run on this run's reports with the mended status files
+and the route-stage check of commit 98c9e22, the gate passes with the open items of
+``signoff/pending``:
+
+::
+
+    ci: setup slack open, listed as arnstadt_nat:slack (-308.1 ps)
+    ci: hold slack open, listed as arnstadt_nat:slack (-29.7 ps)
+    ci: unrouted nets passed (0 wiring faults)
+    ci: router DRC passed (0 markers)
+    ci: constrained endpoints passed (0 report lines)
+    ci: early passed (done)
+    ci: equivalence open, listed as equivalence (see its log)
+    7 passed, 0 failed
+
 Equivalence
 -----------
 
@@ -95,7 +131,7 @@ netlists of this run, whose RTL matches:
      - not finished after 5 min, stopped
    * - routing
      - 323
-     - see the run's last lines
+     - inconclusive after one hour, 730 registers without a partner
 
 The clock tree step clones clock gates next to their registers, which took 105 gates to
 323, and the proof slows down from that step on. Not tried yet: building the tree

@@ -73,7 +73,7 @@ around it.
      - First route
    * - ci-1
      - f8b8c86
-     - fill, early sign-off, equivalence
+     - fill, early sign-off, equivalence (gate failed)
      - -308
      - -584
      - -30
