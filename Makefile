@@ -118,13 +118,14 @@ equivalence: $(BUILD)/$(LAST_STAGE).odb
 
 # CONTINUOUS INTEGRATION
 # The layout must reach fill and its checks. The early sign-off and the equivalence check then
-# run side by side, and the gate holds every miss to the open items of signoff/pending.
+# run one after the other, since both restamp the stages, and the gate holds every miss to
+# the open items of signoff/pending.
 ci:
 	$(MAKE) bench
 	$(MAKE) finish
 	$(MAKE) check-floorplan
 	rm -f $(BUILD)/ci_early.status $(BUILD)/ci_equivalence.status
-	$(MAKE) -k -j2 early-ci equivalence-ci
+	$(MAKE) -k early-ci equivalence-ci
 	bash scripts/ci_gate.sh $(BUILD) signoff/pending
 
 early-ci:

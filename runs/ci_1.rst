@@ -136,3 +136,23 @@ netlists of this run, whose RTL matches:
 The clock tree step clones clock gates next to their registers, which took 105 gates to
 323, and the proof slows down from that step on. Not tried yet: building the tree
 without cloning, or giving the check the cloned gates' pairing.
+
+Run ci-2
+--------
+
+Run ci-2 is the same on commit 74daa6c. It passed its gate in 29 minutes: bench (eleven
+runs) and lock passed, mutants stayed open at 25 of 30, the early sign-off passed, and
+the routed design had no router marker and no wiring fault. Setup was worse than in
+ci-1 after routing (-629 ps, TNS -1,998 ns, hold -89 ps) although placement was better (-207 ps). The
+worst routed path runs from a park request register to the park macro's write data:
+
+::
+
+    u_frag.u_park.g_request[1].data_reg[243] -> u_frag.u_park.u_ram[1].u_ram/wd_in[243]
+    slack -638.8
+
+The equivalence check did not run: the early sign-off and the equivalence check ran
+side by side and both restamped the synthesis stage, and one stamp's rename failed
+(``mv: cannot stat 'build/flow/synth.hash.new'``). The gate took the failure for the
+listed open item. The two now run one after the other. Not yet run: a CI run of that
+change.

@@ -101,3 +101,13 @@ around it.
      - 
      - 
      - Placement paths of the integrated block
+   * - ci-2
+     - 74daa6c
+     - fill, early sign-off (equivalence not run)
+     - -629
+     - -1,998
+     - -89
+     - 
+     - 0
+     - 
+     - CI run ci-1
