@@ -131,9 +131,12 @@ ci:
 early-ci:
 	if $(MAKE) early; then echo pass > $(BUILD)/ci_early.status; else echo fail > $(BUILD)/ci_early.status; fi
 
+# A check that ended without its report did not run, which no open item covers.
 equivalence-ci:
+	rm -f $(BUILD)/equivalence/report.json
 	if $(MAKE) equivalence; then echo pass > $(BUILD)/ci_equivalence.status; \
-	else echo fail > $(BUILD)/ci_equivalence.status; fi
+	elif [ -f $(BUILD)/equivalence/report.json ]; then echo fail > $(BUILD)/ci_equivalence.status; \
+	else echo error > $(BUILD)/ci_equivalence.status; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -80,6 +80,7 @@ for check in early equivalence; do
     case $status in
         pass) judge "$check" yes "" "done" ;;
         fail) judge "$check" no "$key" "see its log" ;;
+        error) judge "$check" no "" "ended without its report" ;;
         *) judge "$check" no "" "not run" ;;
     esac
 done
