@@ -235,7 +235,7 @@ ir-bist: $(BUILD)/final.def $(OWN)/final.spef
 
 # One feed point per rail, in the southwest corner, instead of the bump grid.
 ir-bist-fails: $(BUILD)/final.def $(OWN)/final.spef
-	printf '[power.sources]\nVDD = [\n    ["M9", 11.160, 14.000],\n]\nVSS = [\n    ["M9", 27.160, 34.000],\n]\n' > $(OWN)/one_bump.toml
+	printf '[power.sources]\nVDD = [\n    ["M9", 11.160, 14.000],\n]\nVSS = [\n    ["M9", 23.160, 34.000],\n]\n' > $(OWN)/one_bump.toml
 	IR_DEF=$(BUILD)/final.def IR_SPEF=$(OWN)/final.spef IR_SOURCES=$(OWN)/one_bump.toml IR_OUT=$(OWN)/ir_bad \
 		$(CHECK) scripts/ir_bist.tcl $(call own_fail,ir_bist_fails)
 

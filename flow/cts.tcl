@@ -20,20 +20,36 @@ set_clock_latency -$memory_offset $memory_clock_pins
 # bounded so that it is not spent on timing. No gate of the clock network is copied, the
 # test clock muxes included: the equivalence check of a tree with 128 copied clock gates
 # ended without a verdict, and one without them proves in minutes, for no loss of slack
-# after repair.
+# after repair. The tree is built of SLVT buffers and the clock muxes are swapped to SLVT,
+# since LVT buffers gave 464 ps of insertion at SS against 380 (run k5).
+foreach mux [get_cells -hierarchical *_clock_mux.u_mux] {
+    replace_cell $mux AO22x2_ASAP7_75t_SL
+}
+# The port buffer of scan_clk drives the test inputs of both clock muxes. As placed it was
+# a BUFx2 of 46 ps at SS, which put shift 7 ps over the insertion limit. scan_clk is no
+# clock in functional mode, so repair would size it down again unless it is kept.
+foreach iterm [[[[ord::get_db_block] findBTerm scan_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_SL
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
 set max_skew 40
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -max_skew $max_skew -latency_as_skew -no_gate_clones
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
 # APB TREE DELAY
-# In shift mode scan_clk drives both trees, and APB flops feed core flops and ports there.
-# The APB tree, some 300 ps shorter, therefore gets buffers at its root until its registers
-# are clocked with the core's. In functional mode the two clocks are unrelated, and the APB
-# paths have 10 ns.
-proc mean_register_arrival {clock} {
+# In shift mode scan_clk drives both trees from their muxes, which stand side by side, and
+# APB flops feed core flops and ports there. The shorter APB tree therefore gets buffers at
+# its root until its registers are clocked with the core's, counted from each tree's mux.
+# In functional mode the two clocks are unrelated, and the APB paths have 10 ns.
+proc tree_latency {clock mux} {
+    set root [get_property [get_pins $mux/Y] arrival_max_rise]
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -42,13 +58,13 @@ proc mean_register_arrival {clock} {
         set total [expr {$total + $arrival}]
         incr count
     }
-    return [expr {$total / $count}]
+    return [expr {$total / $count - $root}]
 }
 estimate_parasitics -placement
-set core_arrival [mean_register_arrival core_clk]
+set core_latency [tree_latency core_clk u_core_clock_mux.u_mux]
 set apb_mux [$block findInst u_apb_clock_mux.u_mux]
 set apb_delay_buffers 0
-while {[set apb_gap [expr {$core_arrival - [mean_register_arrival apb_clk]}]] > 10.0 && $apb_delay_buffers < 40} {
+while {[set apb_gap [expr {$core_latency - [tree_latency apb_clk u_apb_clock_mux.u_mux]}]] > 10.0 && $apb_delay_buffers < 40} {
     set apb_root [[$apb_mux findITerm Y] getNet]
     insert_buffer -net [$apb_root getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name apb_tree_delay \
         -net_name apb_tree_delay
@@ -56,7 +72,8 @@ while {[set apb_gap [expr {$core_arrival - [mean_register_arrival apb_clk]}]] > 
     estimate_parasitics -placement
 }
 set_dont_touch [get_cells apb_tree_delay*]
-puts [format "cts: %d buffers at the APB root, APB registers %.1f ps before the core's" $apb_delay_buffers $apb_gap]
+puts [format "cts: core tree %.1f ps from its mux, %d buffers at the APB root, APB registers %.1f ps before the core's" \
+    $core_latency $apb_delay_buffers $apb_gap]
 
 # SCAN ORDER BY CLOCK LEAF
 # Flops that share a leaf of the tree see the same clock edge, so a link between them needs

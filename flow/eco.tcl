@@ -20,6 +20,25 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# PORT MARGINS
+# The flow read the descriptor inputs about 25 ps kinder than the sign-off, and missed
+# 5 ps of APB input hold at the typical corner, which it does not time (run k5). Repair
+# sees those budgets tightened by that much; the reports below read the constraints again.
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max [expr {270 + 30}] [get_ports {in_valid in_data[*] out_ready}]
+set apb_edge [at_mean_arrival apb_clk]
+set_input_delay {*}$apb_edge -min -15 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+
+# SHIFT HOLD
+# In shift both trees run on scan_clk, so data from the APB registers to the core's, and
+# back, must hold there, while the functional constraints leave these crossings out of
+# hold. The trees are balanced to about 10 ps, which left 6 ps of hold missing at FF
+# (run t1), so repair gives these paths at least 60 ps from register to register.
+foreach {from to} {apb_clk core_clk core_clk apb_clk} {
+    set_min_delay 60 -reset_path -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay 678 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5

@@ -160,7 +160,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # PINS
 # Descriptors enter on the west and leave on the east, centred on the band between the
 # macro rows. APB, timestamp, scan, test and resets sit near the middle of the south edge.
-# The core clock enters at the northwest corner and runs south over the first macro on M7.
+# The core clock and the scan clock enter at the northwest corner and run south over the
+# first macro on M7, between the M7 power straps. On the south edge, the scan clock took
+# 415 ps at SS to reach the clock muxes (run k5).
 set band_y0 [expr {$core_y0 + $macro_height}]
 set band_y1 [expr {$core_y1 - $macro_height}]
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
@@ -178,19 +180,22 @@ foreach bterm [$block getBTerms] {
         lappend west_pins $name
     } elseif {[string match out_* $name]} {
         lappend east_pins $name
-    } elseif {$name ne "core_clk"} {
+    } elseif {$name ni {core_clk scan_clk}} {
         lappend south_pins $name
     }
 }
 set_io_pin_constraint -pin_names $west_pins -region left:$pin_span
 set_io_pin_constraint -pin_names $east_pins -region right:$pin_span
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_span
-place_pin -pin_name core_clk -layer M7 -location [list [expr {$core_x0 + 8}] $die_y1] -force_to_die_boundary
+set strap_gap_middle [expr {$core_x0 + 1.0 + 0.144 + 1.25}]
+place_pin -pin_name core_clk -layer M7 -location [list [expr {$strap_gap_middle + 5.0}] $die_y1] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M7 -location [list [expr {$strap_gap_middle + 7.5}] $die_y1] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 # CLOCK ROOT
 # The core clock mux, the root of the tree, sits at the northwest corner of the band, right
-# under the clock pin, so that the tree starts where the clock enters.
+# under the clock pins, so that the tree starts where the clock enters. The APB clock mux
+# sits beside it, so that scan_clk reaches both trees at the same time in shift.
 set root_x [expr {$core_x0 + 2 * $halo}]
 set root_y [expr {$band_y1 - 2 * $halo}]
 foreach row [$block getRows] {
@@ -202,7 +207,7 @@ foreach row [$block getRows] {
 set row_box [$root_row getBBox]
 set x [expr {[$row_box xMin] + 40 * [$site_object getWidth]}]
 foreach inst [$block getInsts] {
-    if {![string match *core_clock_mux* [$inst getName]]} continue
+    if {![string match *_clock_mux* [$inst getName]]} continue
     $inst setOrient [$root_row getOrient]
     $inst setLocation $x [$row_box yMin]
     $inst setPlacementStatus FIRM

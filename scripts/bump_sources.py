@@ -4,6 +4,7 @@ import sys
 
 BUMP_PITCH = 40.0       # per rail, in x and y
 PAD = 16.0              # pad width over the straps
+STRAP = 1.6             # M9 strap width
 POINTS = (-6.0, 0.0, 6.0)
 
 text = open(sys.argv[1]).read()
@@ -39,7 +40,12 @@ for index, net in enumerate(("VDD", "VSS")):
     for column in bump_columns(columns, first + index * BUMP_PITCH / 4):
         y = BUMP_PITCH / 2 + offset
         while y < die[3] - PAD / 2:
-            bump = ", ".join(f'["M9", {column:.3f}, {y + step:.3f}]' for step in POINTS)
-            print(f"    {bump},")
+            # The pad is centred between this strap and the next one when both fit under it.
+            following = [other for other in columns if column < other <= column + PAD - STRAP]
+            centre = (column + following[0]) / 2 if following else column
+            under = [other for other in columns if abs(other - centre) <= (PAD - STRAP) / 2]
+            for strap in under:
+                bump = ", ".join(f'["M9", {strap:.3f}, {y + step:.3f}]' for step in POINTS)
+                print(f"    {bump},")
             y += BUMP_PITCH
     print("]")

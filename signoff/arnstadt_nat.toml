@@ -104,131 +104,258 @@ mode = "func"
 [power.sources]
 VDD = [
     ["M9", 11.160, 14.000], ["M9", 11.160, 20.000], ["M9", 11.160, 26.000],
+    ["M9", 19.160, 14.000], ["M9", 19.160, 20.000], ["M9", 19.160, 26.000],
     ["M9", 11.160, 54.000], ["M9", 11.160, 60.000], ["M9", 11.160, 66.000],
+    ["M9", 19.160, 54.000], ["M9", 19.160, 60.000], ["M9", 19.160, 66.000],
     ["M9", 11.160, 94.000], ["M9", 11.160, 100.000], ["M9", 11.160, 106.000],
+    ["M9", 19.160, 94.000], ["M9", 19.160, 100.000], ["M9", 19.160, 106.000],
     ["M9", 11.160, 134.000], ["M9", 11.160, 140.000], ["M9", 11.160, 146.000],
+    ["M9", 19.160, 134.000], ["M9", 19.160, 140.000], ["M9", 19.160, 146.000],
     ["M9", 11.160, 174.000], ["M9", 11.160, 180.000], ["M9", 11.160, 186.000],
+    ["M9", 19.160, 174.000], ["M9", 19.160, 180.000], ["M9", 19.160, 186.000],
     ["M9", 11.160, 214.000], ["M9", 11.160, 220.000], ["M9", 11.160, 226.000],
+    ["M9", 19.160, 214.000], ["M9", 19.160, 220.000], ["M9", 19.160, 226.000],
     ["M9", 11.160, 254.000], ["M9", 11.160, 260.000], ["M9", 11.160, 266.000],
+    ["M9", 19.160, 254.000], ["M9", 19.160, 260.000], ["M9", 19.160, 266.000],
     ["M9", 51.160, 14.000], ["M9", 51.160, 20.000], ["M9", 51.160, 26.000],
+    ["M9", 59.160, 14.000], ["M9", 59.160, 20.000], ["M9", 59.160, 26.000],
     ["M9", 51.160, 54.000], ["M9", 51.160, 60.000], ["M9", 51.160, 66.000],
+    ["M9", 59.160, 54.000], ["M9", 59.160, 60.000], ["M9", 59.160, 66.000],
     ["M9", 51.160, 94.000], ["M9", 51.160, 100.000], ["M9", 51.160, 106.000],
+    ["M9", 59.160, 94.000], ["M9", 59.160, 100.000], ["M9", 59.160, 106.000],
     ["M9", 51.160, 134.000], ["M9", 51.160, 140.000], ["M9", 51.160, 146.000],
+    ["M9", 59.160, 134.000], ["M9", 59.160, 140.000], ["M9", 59.160, 146.000],
     ["M9", 51.160, 174.000], ["M9", 51.160, 180.000], ["M9", 51.160, 186.000],
+    ["M9", 59.160, 174.000], ["M9", 59.160, 180.000], ["M9", 59.160, 186.000],
     ["M9", 51.160, 214.000], ["M9", 51.160, 220.000], ["M9", 51.160, 226.000],
+    ["M9", 59.160, 214.000], ["M9", 59.160, 220.000], ["M9", 59.160, 226.000],
     ["M9", 51.160, 254.000], ["M9", 51.160, 260.000], ["M9", 51.160, 266.000],
+    ["M9", 59.160, 254.000], ["M9", 59.160, 260.000], ["M9", 59.160, 266.000],
     ["M9", 91.160, 14.000], ["M9", 91.160, 20.000], ["M9", 91.160, 26.000],
+    ["M9", 99.160, 14.000], ["M9", 99.160, 20.000], ["M9", 99.160, 26.000],
     ["M9", 91.160, 54.000], ["M9", 91.160, 60.000], ["M9", 91.160, 66.000],
+    ["M9", 99.160, 54.000], ["M9", 99.160, 60.000], ["M9", 99.160, 66.000],
     ["M9", 91.160, 94.000], ["M9", 91.160, 100.000], ["M9", 91.160, 106.000],
+    ["M9", 99.160, 94.000], ["M9", 99.160, 100.000], ["M9", 99.160, 106.000],
     ["M9", 91.160, 134.000], ["M9", 91.160, 140.000], ["M9", 91.160, 146.000],
+    ["M9", 99.160, 134.000], ["M9", 99.160, 140.000], ["M9", 99.160, 146.000],
     ["M9", 91.160, 174.000], ["M9", 91.160, 180.000], ["M9", 91.160, 186.000],
+    ["M9", 99.160, 174.000], ["M9", 99.160, 180.000], ["M9", 99.160, 186.000],
     ["M9", 91.160, 214.000], ["M9", 91.160, 220.000], ["M9", 91.160, 226.000],
+    ["M9", 99.160, 214.000], ["M9", 99.160, 220.000], ["M9", 99.160, 226.000],
     ["M9", 91.160, 254.000], ["M9", 91.160, 260.000], ["M9", 91.160, 266.000],
+    ["M9", 99.160, 254.000], ["M9", 99.160, 260.000], ["M9", 99.160, 266.000],
     ["M9", 131.160, 14.000], ["M9", 131.160, 20.000], ["M9", 131.160, 26.000],
+    ["M9", 139.160, 14.000], ["M9", 139.160, 20.000], ["M9", 139.160, 26.000],
     ["M9", 131.160, 54.000], ["M9", 131.160, 60.000], ["M9", 131.160, 66.000],
+    ["M9", 139.160, 54.000], ["M9", 139.160, 60.000], ["M9", 139.160, 66.000],
     ["M9", 131.160, 94.000], ["M9", 131.160, 100.000], ["M9", 131.160, 106.000],
+    ["M9", 139.160, 94.000], ["M9", 139.160, 100.000], ["M9", 139.160, 106.000],
     ["M9", 131.160, 134.000], ["M9", 131.160, 140.000], ["M9", 131.160, 146.000],
+    ["M9", 139.160, 134.000], ["M9", 139.160, 140.000], ["M9", 139.160, 146.000],
     ["M9", 131.160, 174.000], ["M9", 131.160, 180.000], ["M9", 131.160, 186.000],
+    ["M9", 139.160, 174.000], ["M9", 139.160, 180.000], ["M9", 139.160, 186.000],
     ["M9", 131.160, 214.000], ["M9", 131.160, 220.000], ["M9", 131.160, 226.000],
+    ["M9", 139.160, 214.000], ["M9", 139.160, 220.000], ["M9", 139.160, 226.000],
     ["M9", 131.160, 254.000], ["M9", 131.160, 260.000], ["M9", 131.160, 266.000],
+    ["M9", 139.160, 254.000], ["M9", 139.160, 260.000], ["M9", 139.160, 266.000],
     ["M9", 171.160, 14.000], ["M9", 171.160, 20.000], ["M9", 171.160, 26.000],
+    ["M9", 179.160, 14.000], ["M9", 179.160, 20.000], ["M9", 179.160, 26.000],
     ["M9", 171.160, 54.000], ["M9", 171.160, 60.000], ["M9", 171.160, 66.000],
+    ["M9", 179.160, 54.000], ["M9", 179.160, 60.000], ["M9", 179.160, 66.000],
     ["M9", 171.160, 94.000], ["M9", 171.160, 100.000], ["M9", 171.160, 106.000],
+    ["M9", 179.160, 94.000], ["M9", 179.160, 100.000], ["M9", 179.160, 106.000],
     ["M9", 171.160, 134.000], ["M9", 171.160, 140.000], ["M9", 171.160, 146.000],
+    ["M9", 179.160, 134.000], ["M9", 179.160, 140.000], ["M9", 179.160, 146.000],
     ["M9", 171.160, 174.000], ["M9", 171.160, 180.000], ["M9", 171.160, 186.000],
+    ["M9", 179.160, 174.000], ["M9", 179.160, 180.000], ["M9", 179.160, 186.000],
     ["M9", 171.160, 214.000], ["M9", 171.160, 220.000], ["M9", 171.160, 226.000],
+    ["M9", 179.160, 214.000], ["M9", 179.160, 220.000], ["M9", 179.160, 226.000],
     ["M9", 171.160, 254.000], ["M9", 171.160, 260.000], ["M9", 171.160, 266.000],
+    ["M9", 179.160, 254.000], ["M9", 179.160, 260.000], ["M9", 179.160, 266.000],
     ["M9", 211.160, 14.000], ["M9", 211.160, 20.000], ["M9", 211.160, 26.000],
+    ["M9", 219.160, 14.000], ["M9", 219.160, 20.000], ["M9", 219.160, 26.000],
     ["M9", 211.160, 54.000], ["M9", 211.160, 60.000], ["M9", 211.160, 66.000],
+    ["M9", 219.160, 54.000], ["M9", 219.160, 60.000], ["M9", 219.160, 66.000],
     ["M9", 211.160, 94.000], ["M9", 211.160, 100.000], ["M9", 211.160, 106.000],
+    ["M9", 219.160, 94.000], ["M9", 219.160, 100.000], ["M9", 219.160, 106.000],
     ["M9", 211.160, 134.000], ["M9", 211.160, 140.000], ["M9", 211.160, 146.000],
+    ["M9", 219.160, 134.000], ["M9", 219.160, 140.000], ["M9", 219.160, 146.000],
     ["M9", 211.160, 174.000], ["M9", 211.160, 180.000], ["M9", 211.160, 186.000],
+    ["M9", 219.160, 174.000], ["M9", 219.160, 180.000], ["M9", 219.160, 186.000],
     ["M9", 211.160, 214.000], ["M9", 211.160, 220.000], ["M9", 211.160, 226.000],
+    ["M9", 219.160, 214.000], ["M9", 219.160, 220.000], ["M9", 219.160, 226.000],
     ["M9", 211.160, 254.000], ["M9", 211.160, 260.000], ["M9", 211.160, 266.000],
+    ["M9", 219.160, 254.000], ["M9", 219.160, 260.000], ["M9", 219.160, 266.000],
     ["M9", 251.160, 14.000], ["M9", 251.160, 20.000], ["M9", 251.160, 26.000],
+    ["M9", 259.160, 14.000], ["M9", 259.160, 20.000], ["M9", 259.160, 26.000],
     ["M9", 251.160, 54.000], ["M9", 251.160, 60.000], ["M9", 251.160, 66.000],
+    ["M9", 259.160, 54.000], ["M9", 259.160, 60.000], ["M9", 259.160, 66.000],
     ["M9", 251.160, 94.000], ["M9", 251.160, 100.000], ["M9", 251.160, 106.000],
+    ["M9", 259.160, 94.000], ["M9", 259.160, 100.000], ["M9", 259.160, 106.000],
     ["M9", 251.160, 134.000], ["M9", 251.160, 140.000], ["M9", 251.160, 146.000],
+    ["M9", 259.160, 134.000], ["M9", 259.160, 140.000], ["M9", 259.160, 146.000],
     ["M9", 251.160, 174.000], ["M9", 251.160, 180.000], ["M9", 251.160, 186.000],
+    ["M9", 259.160, 174.000], ["M9", 259.160, 180.000], ["M9", 259.160, 186.000],
     ["M9", 251.160, 214.000], ["M9", 251.160, 220.000], ["M9", 251.160, 226.000],
+    ["M9", 259.160, 214.000], ["M9", 259.160, 220.000], ["M9", 259.160, 226.000],
     ["M9", 251.160, 254.000], ["M9", 251.160, 260.000], ["M9", 251.160, 266.000],
+    ["M9", 259.160, 254.000], ["M9", 259.160, 260.000], ["M9", 259.160, 266.000],
     ["M9", 291.160, 14.000], ["M9", 291.160, 20.000], ["M9", 291.160, 26.000],
+    ["M9", 299.160, 14.000], ["M9", 299.160, 20.000], ["M9", 299.160, 26.000],
     ["M9", 291.160, 54.000], ["M9", 291.160, 60.000], ["M9", 291.160, 66.000],
+    ["M9", 299.160, 54.000], ["M9", 299.160, 60.000], ["M9", 299.160, 66.000],
     ["M9", 291.160, 94.000], ["M9", 291.160, 100.000], ["M9", 291.160, 106.000],
+    ["M9", 299.160, 94.000], ["M9", 299.160, 100.000], ["M9", 299.160, 106.000],
     ["M9", 291.160, 134.000], ["M9", 291.160, 140.000], ["M9", 291.160, 146.000],
+    ["M9", 299.160, 134.000], ["M9", 299.160, 140.000], ["M9", 299.160, 146.000],
     ["M9", 291.160, 174.000], ["M9", 291.160, 180.000], ["M9", 291.160, 186.000],
+    ["M9", 299.160, 174.000], ["M9", 299.160, 180.000], ["M9", 299.160, 186.000],
     ["M9", 291.160, 214.000], ["M9", 291.160, 220.000], ["M9", 291.160, 226.000],
+    ["M9", 299.160, 214.000], ["M9", 299.160, 220.000], ["M9", 299.160, 226.000],
     ["M9", 291.160, 254.000], ["M9", 291.160, 260.000], ["M9", 291.160, 266.000],
+    ["M9", 299.160, 254.000], ["M9", 299.160, 260.000], ["M9", 299.160, 266.000],
     ["M9", 331.160, 14.000], ["M9", 331.160, 20.000], ["M9", 331.160, 26.000],
+    ["M9", 339.160, 14.000], ["M9", 339.160, 20.000], ["M9", 339.160, 26.000],
     ["M9", 331.160, 54.000], ["M9", 331.160, 60.000], ["M9", 331.160, 66.000],
+    ["M9", 339.160, 54.000], ["M9", 339.160, 60.000], ["M9", 339.160, 66.000],
     ["M9", 331.160, 94.000], ["M9", 331.160, 100.000], ["M9", 331.160, 106.000],
+    ["M9", 339.160, 94.000], ["M9", 339.160, 100.000], ["M9", 339.160, 106.000],
     ["M9", 331.160, 134.000], ["M9", 331.160, 140.000], ["M9", 331.160, 146.000],
+    ["M9", 339.160, 134.000], ["M9", 339.160, 140.000], ["M9", 339.160, 146.000],
     ["M9", 331.160, 174.000], ["M9", 331.160, 180.000], ["M9", 331.160, 186.000],
+    ["M9", 339.160, 174.000], ["M9", 339.160, 180.000], ["M9", 339.160, 186.000],
     ["M9", 331.160, 214.000], ["M9", 331.160, 220.000], ["M9", 331.160, 226.000],
+    ["M9", 339.160, 214.000], ["M9", 339.160, 220.000], ["M9", 339.160, 226.000],
     ["M9", 331.160, 254.000], ["M9", 331.160, 260.000], ["M9", 331.160, 266.000],
+    ["M9", 339.160, 254.000], ["M9", 339.160, 260.000], ["M9", 339.160, 266.000],
 ]
 VSS = [
-    ["M9", 27.160, 34.000], ["M9", 27.160, 40.000], ["M9", 27.160, 46.000],
-    ["M9", 27.160, 74.000], ["M9", 27.160, 80.000], ["M9", 27.160, 86.000],
-    ["M9", 27.160, 114.000], ["M9", 27.160, 120.000], ["M9", 27.160, 126.000],
-    ["M9", 27.160, 154.000], ["M9", 27.160, 160.000], ["M9", 27.160, 166.000],
-    ["M9", 27.160, 194.000], ["M9", 27.160, 200.000], ["M9", 27.160, 206.000],
-    ["M9", 27.160, 234.000], ["M9", 27.160, 240.000], ["M9", 27.160, 246.000],
-    ["M9", 27.160, 274.000], ["M9", 27.160, 280.000], ["M9", 27.160, 286.000],
-    ["M9", 67.160, 34.000], ["M9", 67.160, 40.000], ["M9", 67.160, 46.000],
-    ["M9", 67.160, 74.000], ["M9", 67.160, 80.000], ["M9", 67.160, 86.000],
-    ["M9", 67.160, 114.000], ["M9", 67.160, 120.000], ["M9", 67.160, 126.000],
-    ["M9", 67.160, 154.000], ["M9", 67.160, 160.000], ["M9", 67.160, 166.000],
-    ["M9", 67.160, 194.000], ["M9", 67.160, 200.000], ["M9", 67.160, 206.000],
-    ["M9", 67.160, 234.000], ["M9", 67.160, 240.000], ["M9", 67.160, 246.000],
-    ["M9", 67.160, 274.000], ["M9", 67.160, 280.000], ["M9", 67.160, 286.000],
-    ["M9", 107.160, 34.000], ["M9", 107.160, 40.000], ["M9", 107.160, 46.000],
-    ["M9", 107.160, 74.000], ["M9", 107.160, 80.000], ["M9", 107.160, 86.000],
-    ["M9", 107.160, 114.000], ["M9", 107.160, 120.000], ["M9", 107.160, 126.000],
-    ["M9", 107.160, 154.000], ["M9", 107.160, 160.000], ["M9", 107.160, 166.000],
-    ["M9", 107.160, 194.000], ["M9", 107.160, 200.000], ["M9", 107.160, 206.000],
-    ["M9", 107.160, 234.000], ["M9", 107.160, 240.000], ["M9", 107.160, 246.000],
-    ["M9", 107.160, 274.000], ["M9", 107.160, 280.000], ["M9", 107.160, 286.000],
-    ["M9", 147.160, 34.000], ["M9", 147.160, 40.000], ["M9", 147.160, 46.000],
-    ["M9", 147.160, 74.000], ["M9", 147.160, 80.000], ["M9", 147.160, 86.000],
-    ["M9", 147.160, 114.000], ["M9", 147.160, 120.000], ["M9", 147.160, 126.000],
-    ["M9", 147.160, 154.000], ["M9", 147.160, 160.000], ["M9", 147.160, 166.000],
-    ["M9", 147.160, 194.000], ["M9", 147.160, 200.000], ["M9", 147.160, 206.000],
-    ["M9", 147.160, 234.000], ["M9", 147.160, 240.000], ["M9", 147.160, 246.000],
-    ["M9", 147.160, 274.000], ["M9", 147.160, 280.000], ["M9", 147.160, 286.000],
-    ["M9", 187.160, 34.000], ["M9", 187.160, 40.000], ["M9", 187.160, 46.000],
-    ["M9", 187.160, 74.000], ["M9", 187.160, 80.000], ["M9", 187.160, 86.000],
-    ["M9", 187.160, 114.000], ["M9", 187.160, 120.000], ["M9", 187.160, 126.000],
-    ["M9", 187.160, 154.000], ["M9", 187.160, 160.000], ["M9", 187.160, 166.000],
-    ["M9", 187.160, 194.000], ["M9", 187.160, 200.000], ["M9", 187.160, 206.000],
-    ["M9", 187.160, 234.000], ["M9", 187.160, 240.000], ["M9", 187.160, 246.000],
-    ["M9", 187.160, 274.000], ["M9", 187.160, 280.000], ["M9", 187.160, 286.000],
-    ["M9", 227.160, 34.000], ["M9", 227.160, 40.000], ["M9", 227.160, 46.000],
-    ["M9", 227.160, 74.000], ["M9", 227.160, 80.000], ["M9", 227.160, 86.000],
-    ["M9", 227.160, 114.000], ["M9", 227.160, 120.000], ["M9", 227.160, 126.000],
-    ["M9", 227.160, 154.000], ["M9", 227.160, 160.000], ["M9", 227.160, 166.000],
-    ["M9", 227.160, 194.000], ["M9", 227.160, 200.000], ["M9", 227.160, 206.000],
-    ["M9", 227.160, 234.000], ["M9", 227.160, 240.000], ["M9", 227.160, 246.000],
-    ["M9", 227.160, 274.000], ["M9", 227.160, 280.000], ["M9", 227.160, 286.000],
-    ["M9", 267.160, 34.000], ["M9", 267.160, 40.000], ["M9", 267.160, 46.000],
-    ["M9", 267.160, 74.000], ["M9", 267.160, 80.000], ["M9", 267.160, 86.000],
-    ["M9", 267.160, 114.000], ["M9", 267.160, 120.000], ["M9", 267.160, 126.000],
-    ["M9", 267.160, 154.000], ["M9", 267.160, 160.000], ["M9", 267.160, 166.000],
-    ["M9", 267.160, 194.000], ["M9", 267.160, 200.000], ["M9", 267.160, 206.000],
-    ["M9", 267.160, 234.000], ["M9", 267.160, 240.000], ["M9", 267.160, 246.000],
-    ["M9", 267.160, 274.000], ["M9", 267.160, 280.000], ["M9", 267.160, 286.000],
-    ["M9", 307.160, 34.000], ["M9", 307.160, 40.000], ["M9", 307.160, 46.000],
-    ["M9", 307.160, 74.000], ["M9", 307.160, 80.000], ["M9", 307.160, 86.000],
-    ["M9", 307.160, 114.000], ["M9", 307.160, 120.000], ["M9", 307.160, 126.000],
-    ["M9", 307.160, 154.000], ["M9", 307.160, 160.000], ["M9", 307.160, 166.000],
-    ["M9", 307.160, 194.000], ["M9", 307.160, 200.000], ["M9", 307.160, 206.000],
-    ["M9", 307.160, 234.000], ["M9", 307.160, 240.000], ["M9", 307.160, 246.000],
-    ["M9", 307.160, 274.000], ["M9", 307.160, 280.000], ["M9", 307.160, 286.000],
-    ["M9", 347.160, 34.000], ["M9", 347.160, 40.000], ["M9", 347.160, 46.000],
-    ["M9", 347.160, 74.000], ["M9", 347.160, 80.000], ["M9", 347.160, 86.000],
-    ["M9", 347.160, 114.000], ["M9", 347.160, 120.000], ["M9", 347.160, 126.000],
-    ["M9", 347.160, 154.000], ["M9", 347.160, 160.000], ["M9", 347.160, 166.000],
-    ["M9", 347.160, 194.000], ["M9", 347.160, 200.000], ["M9", 347.160, 206.000],
-    ["M9", 347.160, 234.000], ["M9", 347.160, 240.000], ["M9", 347.160, 246.000],
-    ["M9", 347.160, 274.000], ["M9", 347.160, 280.000], ["M9", 347.160, 286.000],
+    ["M9", 23.160, 34.000], ["M9", 23.160, 40.000], ["M9", 23.160, 46.000],
+    ["M9", 31.160, 34.000], ["M9", 31.160, 40.000], ["M9", 31.160, 46.000],
+    ["M9", 23.160, 74.000], ["M9", 23.160, 80.000], ["M9", 23.160, 86.000],
+    ["M9", 31.160, 74.000], ["M9", 31.160, 80.000], ["M9", 31.160, 86.000],
+    ["M9", 23.160, 114.000], ["M9", 23.160, 120.000], ["M9", 23.160, 126.000],
+    ["M9", 31.160, 114.000], ["M9", 31.160, 120.000], ["M9", 31.160, 126.000],
+    ["M9", 23.160, 154.000], ["M9", 23.160, 160.000], ["M9", 23.160, 166.000],
+    ["M9", 31.160, 154.000], ["M9", 31.160, 160.000], ["M9", 31.160, 166.000],
+    ["M9", 23.160, 194.000], ["M9", 23.160, 200.000], ["M9", 23.160, 206.000],
+    ["M9", 31.160, 194.000], ["M9", 31.160, 200.000], ["M9", 31.160, 206.000],
+    ["M9", 23.160, 234.000], ["M9", 23.160, 240.000], ["M9", 23.160, 246.000],
+    ["M9", 31.160, 234.000], ["M9", 31.160, 240.000], ["M9", 31.160, 246.000],
+    ["M9", 23.160, 274.000], ["M9", 23.160, 280.000], ["M9", 23.160, 286.000],
+    ["M9", 31.160, 274.000], ["M9", 31.160, 280.000], ["M9", 31.160, 286.000],
+    ["M9", 63.160, 34.000], ["M9", 63.160, 40.000], ["M9", 63.160, 46.000],
+    ["M9", 71.160, 34.000], ["M9", 71.160, 40.000], ["M9", 71.160, 46.000],
+    ["M9", 63.160, 74.000], ["M9", 63.160, 80.000], ["M9", 63.160, 86.000],
+    ["M9", 71.160, 74.000], ["M9", 71.160, 80.000], ["M9", 71.160, 86.000],
+    ["M9", 63.160, 114.000], ["M9", 63.160, 120.000], ["M9", 63.160, 126.000],
+    ["M9", 71.160, 114.000], ["M9", 71.160, 120.000], ["M9", 71.160, 126.000],
+    ["M9", 63.160, 154.000], ["M9", 63.160, 160.000], ["M9", 63.160, 166.000],
+    ["M9", 71.160, 154.000], ["M9", 71.160, 160.000], ["M9", 71.160, 166.000],
+    ["M9", 63.160, 194.000], ["M9", 63.160, 200.000], ["M9", 63.160, 206.000],
+    ["M9", 71.160, 194.000], ["M9", 71.160, 200.000], ["M9", 71.160, 206.000],
+    ["M9", 63.160, 234.000], ["M9", 63.160, 240.000], ["M9", 63.160, 246.000],
+    ["M9", 71.160, 234.000], ["M9", 71.160, 240.000], ["M9", 71.160, 246.000],
+    ["M9", 63.160, 274.000], ["M9", 63.160, 280.000], ["M9", 63.160, 286.000],
+    ["M9", 71.160, 274.000], ["M9", 71.160, 280.000], ["M9", 71.160, 286.000],
+    ["M9", 103.160, 34.000], ["M9", 103.160, 40.000], ["M9", 103.160, 46.000],
+    ["M9", 111.160, 34.000], ["M9", 111.160, 40.000], ["M9", 111.160, 46.000],
+    ["M9", 103.160, 74.000], ["M9", 103.160, 80.000], ["M9", 103.160, 86.000],
+    ["M9", 111.160, 74.000], ["M9", 111.160, 80.000], ["M9", 111.160, 86.000],
+    ["M9", 103.160, 114.000], ["M9", 103.160, 120.000], ["M9", 103.160, 126.000],
+    ["M9", 111.160, 114.000], ["M9", 111.160, 120.000], ["M9", 111.160, 126.000],
+    ["M9", 103.160, 154.000], ["M9", 103.160, 160.000], ["M9", 103.160, 166.000],
+    ["M9", 111.160, 154.000], ["M9", 111.160, 160.000], ["M9", 111.160, 166.000],
+    ["M9", 103.160, 194.000], ["M9", 103.160, 200.000], ["M9", 103.160, 206.000],
+    ["M9", 111.160, 194.000], ["M9", 111.160, 200.000], ["M9", 111.160, 206.000],
+    ["M9", 103.160, 234.000], ["M9", 103.160, 240.000], ["M9", 103.160, 246.000],
+    ["M9", 111.160, 234.000], ["M9", 111.160, 240.000], ["M9", 111.160, 246.000],
+    ["M9", 103.160, 274.000], ["M9", 103.160, 280.000], ["M9", 103.160, 286.000],
+    ["M9", 111.160, 274.000], ["M9", 111.160, 280.000], ["M9", 111.160, 286.000],
+    ["M9", 143.160, 34.000], ["M9", 143.160, 40.000], ["M9", 143.160, 46.000],
+    ["M9", 151.160, 34.000], ["M9", 151.160, 40.000], ["M9", 151.160, 46.000],
+    ["M9", 143.160, 74.000], ["M9", 143.160, 80.000], ["M9", 143.160, 86.000],
+    ["M9", 151.160, 74.000], ["M9", 151.160, 80.000], ["M9", 151.160, 86.000],
+    ["M9", 143.160, 114.000], ["M9", 143.160, 120.000], ["M9", 143.160, 126.000],
+    ["M9", 151.160, 114.000], ["M9", 151.160, 120.000], ["M9", 151.160, 126.000],
+    ["M9", 143.160, 154.000], ["M9", 143.160, 160.000], ["M9", 143.160, 166.000],
+    ["M9", 151.160, 154.000], ["M9", 151.160, 160.000], ["M9", 151.160, 166.000],
+    ["M9", 143.160, 194.000], ["M9", 143.160, 200.000], ["M9", 143.160, 206.000],
+    ["M9", 151.160, 194.000], ["M9", 151.160, 200.000], ["M9", 151.160, 206.000],
+    ["M9", 143.160, 234.000], ["M9", 143.160, 240.000], ["M9", 143.160, 246.000],
+    ["M9", 151.160, 234.000], ["M9", 151.160, 240.000], ["M9", 151.160, 246.000],
+    ["M9", 143.160, 274.000], ["M9", 143.160, 280.000], ["M9", 143.160, 286.000],
+    ["M9", 151.160, 274.000], ["M9", 151.160, 280.000], ["M9", 151.160, 286.000],
+    ["M9", 183.160, 34.000], ["M9", 183.160, 40.000], ["M9", 183.160, 46.000],
+    ["M9", 191.160, 34.000], ["M9", 191.160, 40.000], ["M9", 191.160, 46.000],
+    ["M9", 183.160, 74.000], ["M9", 183.160, 80.000], ["M9", 183.160, 86.000],
+    ["M9", 191.160, 74.000], ["M9", 191.160, 80.000], ["M9", 191.160, 86.000],
+    ["M9", 183.160, 114.000], ["M9", 183.160, 120.000], ["M9", 183.160, 126.000],
+    ["M9", 191.160, 114.000], ["M9", 191.160, 120.000], ["M9", 191.160, 126.000],
+    ["M9", 183.160, 154.000], ["M9", 183.160, 160.000], ["M9", 183.160, 166.000],
+    ["M9", 191.160, 154.000], ["M9", 191.160, 160.000], ["M9", 191.160, 166.000],
+    ["M9", 183.160, 194.000], ["M9", 183.160, 200.000], ["M9", 183.160, 206.000],
+    ["M9", 191.160, 194.000], ["M9", 191.160, 200.000], ["M9", 191.160, 206.000],
+    ["M9", 183.160, 234.000], ["M9", 183.160, 240.000], ["M9", 183.160, 246.000],
+    ["M9", 191.160, 234.000], ["M9", 191.160, 240.000], ["M9", 191.160, 246.000],
+    ["M9", 183.160, 274.000], ["M9", 183.160, 280.000], ["M9", 183.160, 286.000],
+    ["M9", 191.160, 274.000], ["M9", 191.160, 280.000], ["M9", 191.160, 286.000],
+    ["M9", 223.160, 34.000], ["M9", 223.160, 40.000], ["M9", 223.160, 46.000],
+    ["M9", 231.160, 34.000], ["M9", 231.160, 40.000], ["M9", 231.160, 46.000],
+    ["M9", 223.160, 74.000], ["M9", 223.160, 80.000], ["M9", 223.160, 86.000],
+    ["M9", 231.160, 74.000], ["M9", 231.160, 80.000], ["M9", 231.160, 86.000],
+    ["M9", 223.160, 114.000], ["M9", 223.160, 120.000], ["M9", 223.160, 126.000],
+    ["M9", 231.160, 114.000], ["M9", 231.160, 120.000], ["M9", 231.160, 126.000],
+    ["M9", 223.160, 154.000], ["M9", 223.160, 160.000], ["M9", 223.160, 166.000],
+    ["M9", 231.160, 154.000], ["M9", 231.160, 160.000], ["M9", 231.160, 166.000],
+    ["M9", 223.160, 194.000], ["M9", 223.160, 200.000], ["M9", 223.160, 206.000],
+    ["M9", 231.160, 194.000], ["M9", 231.160, 200.000], ["M9", 231.160, 206.000],
+    ["M9", 223.160, 234.000], ["M9", 223.160, 240.000], ["M9", 223.160, 246.000],
+    ["M9", 231.160, 234.000], ["M9", 231.160, 240.000], ["M9", 231.160, 246.000],
+    ["M9", 223.160, 274.000], ["M9", 223.160, 280.000], ["M9", 223.160, 286.000],
+    ["M9", 231.160, 274.000], ["M9", 231.160, 280.000], ["M9", 231.160, 286.000],
+    ["M9", 263.160, 34.000], ["M9", 263.160, 40.000], ["M9", 263.160, 46.000],
+    ["M9", 271.160, 34.000], ["M9", 271.160, 40.000], ["M9", 271.160, 46.000],
+    ["M9", 263.160, 74.000], ["M9", 263.160, 80.000], ["M9", 263.160, 86.000],
+    ["M9", 271.160, 74.000], ["M9", 271.160, 80.000], ["M9", 271.160, 86.000],
+    ["M9", 263.160, 114.000], ["M9", 263.160, 120.000], ["M9", 263.160, 126.000],
+    ["M9", 271.160, 114.000], ["M9", 271.160, 120.000], ["M9", 271.160, 126.000],
+    ["M9", 263.160, 154.000], ["M9", 263.160, 160.000], ["M9", 263.160, 166.000],
+    ["M9", 271.160, 154.000], ["M9", 271.160, 160.000], ["M9", 271.160, 166.000],
+    ["M9", 263.160, 194.000], ["M9", 263.160, 200.000], ["M9", 263.160, 206.000],
+    ["M9", 271.160, 194.000], ["M9", 271.160, 200.000], ["M9", 271.160, 206.000],
+    ["M9", 263.160, 234.000], ["M9", 263.160, 240.000], ["M9", 263.160, 246.000],
+    ["M9", 271.160, 234.000], ["M9", 271.160, 240.000], ["M9", 271.160, 246.000],
+    ["M9", 263.160, 274.000], ["M9", 263.160, 280.000], ["M9", 263.160, 286.000],
+    ["M9", 271.160, 274.000], ["M9", 271.160, 280.000], ["M9", 271.160, 286.000],
+    ["M9", 303.160, 34.000], ["M9", 303.160, 40.000], ["M9", 303.160, 46.000],
+    ["M9", 311.160, 34.000], ["M9", 311.160, 40.000], ["M9", 311.160, 46.000],
+    ["M9", 303.160, 74.000], ["M9", 303.160, 80.000], ["M9", 303.160, 86.000],
+    ["M9", 311.160, 74.000], ["M9", 311.160, 80.000], ["M9", 311.160, 86.000],
+    ["M9", 303.160, 114.000], ["M9", 303.160, 120.000], ["M9", 303.160, 126.000],
+    ["M9", 311.160, 114.000], ["M9", 311.160, 120.000], ["M9", 311.160, 126.000],
+    ["M9", 303.160, 154.000], ["M9", 303.160, 160.000], ["M9", 303.160, 166.000],
+    ["M9", 311.160, 154.000], ["M9", 311.160, 160.000], ["M9", 311.160, 166.000],
+    ["M9", 303.160, 194.000], ["M9", 303.160, 200.000], ["M9", 303.160, 206.000],
+    ["M9", 311.160, 194.000], ["M9", 311.160, 200.000], ["M9", 311.160, 206.000],
+    ["M9", 303.160, 234.000], ["M9", 303.160, 240.000], ["M9", 303.160, 246.000],
+    ["M9", 311.160, 234.000], ["M9", 311.160, 240.000], ["M9", 311.160, 246.000],
+    ["M9", 303.160, 274.000], ["M9", 303.160, 280.000], ["M9", 303.160, 286.000],
+    ["M9", 311.160, 274.000], ["M9", 311.160, 280.000], ["M9", 311.160, 286.000],
+    ["M9", 343.160, 34.000], ["M9", 343.160, 40.000], ["M9", 343.160, 46.000],
+    ["M9", 351.160, 34.000], ["M9", 351.160, 40.000], ["M9", 351.160, 46.000],
+    ["M9", 343.160, 74.000], ["M9", 343.160, 80.000], ["M9", 343.160, 86.000],
+    ["M9", 351.160, 74.000], ["M9", 351.160, 80.000], ["M9", 351.160, 86.000],
+    ["M9", 343.160, 114.000], ["M9", 343.160, 120.000], ["M9", 343.160, 126.000],
+    ["M9", 351.160, 114.000], ["M9", 351.160, 120.000], ["M9", 351.160, 126.000],
+    ["M9", 343.160, 154.000], ["M9", 343.160, 160.000], ["M9", 343.160, 166.000],
+    ["M9", 351.160, 154.000], ["M9", 351.160, 160.000], ["M9", 351.160, 166.000],
+    ["M9", 343.160, 194.000], ["M9", 343.160, 200.000], ["M9", 343.160, 206.000],
+    ["M9", 351.160, 194.000], ["M9", 351.160, 200.000], ["M9", 351.160, 206.000],
+    ["M9", 343.160, 234.000], ["M9", 343.160, 240.000], ["M9", 343.160, 246.000],
+    ["M9", 351.160, 234.000], ["M9", 351.160, 240.000], ["M9", 351.160, 246.000],
+    ["M9", 343.160, 274.000], ["M9", 343.160, 280.000], ["M9", 343.160, 286.000],
+    ["M9", 351.160, 274.000], ["M9", 351.160, 280.000], ["M9", 351.160, 286.000],
 ]
+
