@@ -18,7 +18,8 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth floorplan pdn scan place cts route eco finish gds views picture bench early \
 	check-floorplan check-floorplan-fails equivalence signoff ci ci-bench ci-layout ci-early ci-route equivalence-ci clean FORCE \
-	scan-chains scan-check scan-check-fails netlist-bist netlist-bist-fails reset-check reset-check-fails
+	scan-chains scan-check scan-check-fails netlist-bist netlist-bist-fails reset-check reset-check-fails \
+	bench-bist-plan-fails
 .DELETE_ON_ERROR:
 
 all: gds
@@ -317,6 +318,24 @@ netlist-bist-fails: $(NETLIST_BIST)/files.f
 		> $(NETLIST_BIST)/macros.log 2>&1; \
 	grep "fault planted\|NETLIST BIST" $(NETLIST_BIST)/macros.log; \
 	grep -q "^NETLIST BIST FAIL: fail bits" $(NETLIST_BIST)/macros.log
+
+# BIST GROUP PLAN
+# The bench's BIST run on a copy of the RTL in which way 1 of every strip also takes part in
+# the other groups. The bench must fail on the plan, since the fail bits stay clean.
+BIST_PLAN := $(BUILD)/bist_plan
+
+bench-bist-plan-fails: $(BUILD)/kit_cells.v $(RTL_LIST)
+	mkdir -p $(BIST_PLAN)
+	sed 's/(bus_group == w)/((bus_group == w) || (w == 1))/' rtl/nat_bist_strip.v > $(BIST_PLAN)/nat_bist_strip.v
+	grep -q '(w == 1)' $(BIST_PLAN)/nat_bist_strip.v
+	printf '%s\n' $(SRAM_MODELS) $(BUILD)/kit_cells.v \
+		$(patsubst rtl/nat_bist_strip.v,$(BIST_PLAN)/nat_bist_strip.v,$(RTL_FILES)) \
+		tb/nat_model.sv tb/nat_tb.sv > $(BIST_PLAN)/files.f
+	$(call simulate,$(BIST_PLAN)/files.f,nat_tb,+test=bist +seed=10) > $(BIST_PLAN)/fails.log 2>&1 || true
+	grep "BIST plan\|BENCH" $(BIST_PLAN)/fails.log | head -4
+	grep -q "BIST plan: bank [0-7] way 1 (group 1) has its chip enable asserted while group 0 runs" \
+		$(BIST_PLAN)/fails.log
+	grep -q "^BENCH FAIL" $(BIST_PLAN)/fails.log
 
 # RESET CHECK
 # A four-state run of the RTL from an unknown state through each reset at its

@@ -794,7 +794,8 @@ a descriptor that does not park.
        write, during the init sweep
    * - ``bist``
      - a run with contexts and fragments parked, and one with a faulty
-       macro
+       macro. At the SRAM model ports, each macro must be enabled and
+       written only while its own group runs, in the order of March C-
 
 All ten runs pass. The worst latency is 13 cycles in ``workload``,
 ``fragments``, ``out_of_order``, ``hazards`` and ``ageing``, so these

@@ -20,6 +20,10 @@ module fakeram_256x128 (
     initial begin
         instance_index = sram_model_pkg::instance_count;
         sram_model_pkg::instance_count = sram_model_pkg::instance_count + 1;
+        if (instance_index < sram_model_pkg::MODELS) begin
+            sram_model_pkg::model_path[instance_index] = $sformatf("%m");
+            sram_model_pkg::model_words[instance_index] = 256;
+        end
         stuck_bits = '0;
         if ($value$plusargs("sram_fault=%d", fault_instance)) begin
             if (fault_instance == instance_index) begin
@@ -38,6 +42,19 @@ module fakeram_256x128 (
                 mem[addr_in] <= wd_in | ((addr_in == 8'd17) ? stuck_bits : '0);
             end
             rd_out <= mem[addr_in];
+        end
+    end
+
+    // PORT SAMPLES
+
+    // An unknown enable counts as asserted
+    always @(posedge clk) begin
+        if (instance_index < sram_model_pkg::MODELS) begin
+            sram_model_pkg::port_edges[instance_index] = sram_model_pkg::port_edges[instance_index] + 1;
+            sram_model_pkg::port_enable[instance_index] = (ce_in !== 1'b0);
+            sram_model_pkg::port_write[instance_index] = (we_in !== 1'b0);
+            sram_model_pkg::port_address[instance_index] = $isunknown(addr_in) ? -1 : int'(addr_in);
+            sram_model_pkg::port_background[instance_index] = (wd_in === '0) ? 0 : ((wd_in === '1) ? 1 : -1);
         end
     end
 

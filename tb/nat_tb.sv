@@ -1656,10 +1656,255 @@ module nat_tb;
     end
   endtask
 
+  // BIST GROUP PLAN
+  // Group g is way g of every bank, with park macro g in groups 0 and 1. While the
+  // March runs, a macro's chip and write enables may be active only while its own
+  // group runs, and its accesses must follow March C- over its own words.
+  localparam int MACROS = 34;
+
+  bit plan_armed = 0;
+  bit plan_started = 0;
+  bit plan_closed = 0;
+  bit plan_rerun = 0;
+  int plan_group = -1;
+  bit plan_left [4];
+  int plan_accesses [MACROS];
+  bit plan_down [MACROS];
+  int plan_faults [MACROS];
+  int plan_model [MACROS];
+  int plan_edges [MACROS];
+  bit sample_enable [MACROS];
+  bit sample_write [MACROS];
+  int sample_address [MACROS];
+  int sample_background [MACROS];
+
+  function automatic int plan_group_of(int macro);
+    return (macro < 32) ? macro % 4 : macro - 32;
+  endfunction
+
+  function automatic int plan_words(int macro);
+    return (macro < 32) ? 256 : 64;
+  endfunction
+
+  // Digit after the first occurrence of key in path, else -1
+  function automatic int digit_after(string path, string key);
+    for (int i = 0; i + key.len() <= path.len(); i++)
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        for (int j = i + key.len(); j < path.len(); j++)
+          if (path[j] >= "0" && path[j] <= "9")
+            return path[j] - "0";
+        return -1;
+      end
+    return -1;
+  endfunction
+
+  // The SRAM model's instance path names its macro in the RTL and in flat netlists
+  // alike, numbered as the fail bits: 4 x bank + way, park macro p as 32 + p.
+  function automatic int macro_of(string path, int words);
+    int bank = digit_after(path, "u_bank");
+    int way = digit_after(path, "u_way");
+    int park = digit_after(path, "u_park");
+    if (words == 64 && park >= 0 && park < 2)
+      return 32 + park;
+    if (words == 256 && bank >= 0 && bank < 8 && way >= 0 && way < 4)
+      return 4 * bank + way;
+    return -1;
+  endfunction
+
+  function automatic string macro_name(int macro);
+    if (macro < 32)
+      return $sformatf("bank %0d way %0d", macro / 4, macro % 4);
+    return $sformatf("park macro %0d", macro - 32);
+  endfunction
+
+  // Only the first fault of a macro is reported, the rest are counted
+  function automatic void plan_fault(int macro, string message);
+    if (plan_faults[macro] == 0)
+      fail($sformatf("BIST plan: %s (group %0d) %s", macro_name(macro), plan_group_of(macro), message));
+    plan_faults[macro]++;
+  endfunction
+
+  // March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. The first
+  // and the last element may run in either direction.
+  function automatic void plan_access(int macro, bit write, int address, int background);
+    int  words = plan_words(macro);
+    int  step = plan_accesses[macro];
+    int  element;
+    int  index;
+    bit  expect_write;
+    bit  expect_background;
+
+    plan_accesses[macro]++;
+    if (step >= 10 * words) begin
+      plan_fault(macro, $sformatf("accessed after its %0d March accesses", 10 * words));
+      return;
+    end
+
+    if (step < words) begin
+      element = 0;
+      index = step;
+      expect_write = 1;
+      expect_background = 0;
+    end else if (step < 9 * words) begin
+      element = 1 + (step - words) / (2 * words);
+      index = ((step - words) % (2 * words)) / 2;
+      expect_write = (step - words) % 2;
+      expect_background = (element % 2 == 1) ? expect_write : !expect_write;
+    end else begin
+      element = 5;
+      index = step - 9 * words;
+      expect_write = 0;
+      expect_background = 0;
+    end
+
+    if ((element == 0 || element == 5) && index == 0)
+      plan_down[macro] = (address == words - 1);
+    if (element == 3 || element == 4 || ((element == 0 || element == 5) && plan_down[macro]))
+      index = words - 1 - index;
+
+    if (write && !expect_write)
+      plan_fault(macro, $sformatf("written in the read of March element %0d at address %0d", element, index));
+    else if (!write && expect_write)
+      plan_fault(macro, $sformatf("read where March element %0d writes address %0d", element, index));
+    else if (address != index)
+      plan_fault(macro, $sformatf("accessed at address %0d where March element %0d is at %0d", address,
+                                  element, index));
+    else if (write && background != expect_background)
+      plan_fault(macro, $sformatf("written with background %0d in March element %0d at address %0d",
+                                  background, element, index));
+  endfunction
+
+  function automatic void plan_arm();
+    int found [MACROS];
+    plan_armed = 1;
+    plan_started = 0;
+    plan_closed = 0;
+    plan_rerun = 0;
+    plan_group = -1;
+    foreach (plan_left[group])
+      plan_left[group] = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      plan_accesses[macro] = 0;
+      plan_down[macro] = 0;
+      plan_faults[macro] = 0;
+      plan_model[macro] = -1;
+      found[macro] = 0;
+    end
+    for (int model = 0; model < sram_model_pkg::instance_count && model < sram_model_pkg::MODELS; model++) begin
+      int macro = macro_of(sram_model_pkg::model_path[model], sram_model_pkg::model_words[model]);
+      if (macro < 0) begin
+        fail({"BIST plan: no macro for SRAM model ", sram_model_pkg::model_path[model]});
+      end else begin
+        plan_model[macro] = model;
+        plan_edges[macro] = sram_model_pkg::port_edges[model];
+        found[macro]++;
+      end
+    end
+    for (int macro = 0; macro < MACROS; macro++)
+      if (found[macro] != 1)
+        fail($sformatf("BIST plan: %0d SRAM models found as %s", found[macro], macro_name(macro)));
+  endfunction
+
+  // A macro without a clock edge since the last cycle made no access
+  function automatic void plan_samples();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      int model = plan_model[macro];
+      sample_enable[macro] = 0;
+      sample_write[macro] = 0;
+      if (model >= 0 && sram_model_pkg::port_edges[model] != plan_edges[macro]) begin
+        plan_edges[macro] = sram_model_pkg::port_edges[model];
+        sample_enable[macro] = sram_model_pkg::port_enable[model];
+        sample_write[macro] = sram_model_pkg::port_write[model];
+        sample_address[macro] = sram_model_pkg::port_address[model];
+        sample_background[macro] = sram_model_pkg::port_background[model];
+      end
+    end
+  endfunction
+
+  // The March opens with writes of zeros to most macros of one group in the same
+  // cycle, which no drain access does, and it closes once every macro without a
+  // fault has had its ten accesses per word. The init sweep after it is not checked.
+  function automatic void plan_cycle();
+    int members [4] = '{0, 0, 0, 0};
+    int opening [4] = '{0, 0, 0, 0};
+    int running = -1;
+    bit complete = 1;
+
+    for (int macro = 0; macro < MACROS; macro++)
+      if (sample_enable[macro]) begin
+        members[plan_group_of(macro)]++;
+        if (sample_write[macro] && sample_background[macro] == 0)
+          opening[plan_group_of(macro)]++;
+      end
+
+    foreach (opening[group])
+      if (opening[group] >= 5)
+        plan_started = 1;
+    if (!plan_started)
+      return;
+
+    foreach (members[group])
+      if (members[group] > 0 && (running < 0 || members[group] > members[running]))
+        running = group;
+    if (running >= 0 && running != plan_group) begin
+      if (plan_group >= 0)
+        plan_left[plan_group] = 1;
+      if (plan_left[running] && !plan_rerun) begin
+        fail($sformatf("BIST plan: group %0d runs again after group %0d", running, plan_group));
+        plan_rerun = 1;
+      end
+      plan_group = running;
+    end
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      string pin = sample_enable[macro] ? "chip" : "write";
+      if ((sample_enable[macro] || sample_write[macro]) &&
+          plan_group_of(macro) != plan_group)
+        plan_fault(macro, $sformatf("has its %s enable asserted while group %0d runs", pin, plan_group));
+      else if (sample_enable[macro])
+        plan_access(macro, sample_write[macro], sample_address[macro],
+                    sample_background[macro]);
+      if (plan_faults[macro] == 0 && plan_accesses[macro] < 10 * plan_words(macro))
+        complete = 0;
+    end
+    plan_closed = complete;
+  endfunction
+
+  always @(negedge core_clk)
+    if (plan_armed && !plan_closed) begin
+      plan_samples();
+      plan_cycle();
+    end
+
+  function automatic int plan_faulty();
+    int count = 0;
+    for (int macro = 0; macro < MACROS; macro++)
+      if (plan_faults[macro] > 0)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void plan_finish();
+    plan_armed = 0;
+    if (!plan_started)
+      fail("BIST plan: no March seen at the SRAM ports");
+    else
+      for (int macro = 0; macro < MACROS; macro++)
+        if (plan_accesses[macro] != 10 * plan_words(macro))
+          plan_fault(macro, $sformatf("had %0d March accesses, expected %0d", plan_accesses[macro],
+                                      10 * plan_words(macro)));
+    for (int macro = 0; macro < MACROS; macro++)
+      if (plan_faults[macro] > 1)
+        $display("BIST plan: %s broke the plan in %0d cycles", macro_name(macro), plan_faults[macro]);
+    $display("BIST plan: %0d of %0d macros ran March C- in their own group only", MACROS - plan_faulty(),
+             MACROS);
+  endfunction
+
   task automatic run_bist(output bit [31:0] status, output bit [31:0] fail_low, output bit [31:0] fail_high,
                           output bit [31:0] cycles);
     bit seen_busy = 0;
     int polls = 0;
+    plan_arm();
     apb_write(REG_BIST_START, 32'h1);
     while (ready_low_run < 2000)
       @(posedge core_clk);
@@ -1681,6 +1926,7 @@ module nat_tb;
     end
     if (!seen_busy)
       fail("STATUS never showed BIST busy");
+    plan_finish();
     apb_read(REG_BIST_FAIL_LO, fail_low);
     apb_read(REG_BIST_FAIL_HI, fail_high);
     apb_read(REG_BIST_CYCLES, cycles);
