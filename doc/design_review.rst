@@ -128,9 +128,11 @@ First review
      - minor
      - M6 carries the horizontal and M7 the vertical trunk legs, with the
        root at the northwest corner of the middle band.
-     - Not closed. A buffer at the band centre standing for the trunk made
-       the tree 15 ps longer, so the trunk is not built. Insertion delay is
-       446 ps at SS in run k4 against 380 ps (insertion and skew script).
+     - The trunk is not built. A buffer at the band centre standing for it
+       made the tree 15 ps longer, and the deck forbids double width on M6
+       and M7 (M6.W.3, M7.W.3). An SLVT tree meets the insertion limit
+       without it: 370.9 ps at SS in ``func`` and 370.5 ps in ``shift`` in
+       run t4 (insertion and skew script).
    * - R11
      - The descriptor fields added up to 252 bits.
      - minor
@@ -235,8 +237,7 @@ Second review
 Open items
 ----------
 
-One finding that concerns the layout is not closed:
+One finding that concerns the layout is closed without the planned fix:
 
-- R10. The clock trunk is not built, and the tree has 446 ps of insertion
-  delay at SS against 380 ps (run k4). The tree builder balances every
-  branch to the deepest branch behind a clock gate.
+- R10. The clock trunk is not built, and the SLVT tree meets the insertion
+  limit without it (370.9 ps at SS, run t4).

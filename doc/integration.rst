@@ -18,10 +18,10 @@ Ports and edges
      - edge
      - clock
      - budget outside the block
-   * - ``core_clk``
-     - northwest corner
+   * - ``core_clk``, ``scan_clk``
+     - north edge, northwest corner
      - 
-     - from the pipe's clock tap
+     - from the pipe's clock tap and the tester
    * - ``in_valid``, ``in_data[511:0]``, ``in_ready``
      - west, centred on the middle band
      - ``core_clk``
@@ -42,8 +42,7 @@ Ports and edges
      - south, near the middle
      - ``apb_clk``
      - 5 ns each way
-   * - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, near the middle
      - ``scan_clk``
      - 4 ns each way in scan shift
@@ -141,37 +140,37 @@ run over APB:
 Every context is gone after a run, so translations of fragments in
 progress are lost. The pool table and the registers are kept. The block
 accepts traffic again when ``in_ready`` rises. BIST is timed in its own
-mode (``bist``), and its IR drop is judged for each group on its own. In run k5
-our analysis gave 6.4 to 7.1 % on VDD and 4.1 % on VSS for each group, over the 3 %
-limit, with the worst cells on the top row of the band at its ends.
+mode (``bist``), and its IR drop is judged for each group on its own. In run t1
+our analysis gave at most 1.24 % on VDD and 0.89 % on VSS for any group, within the 3 %
+limit.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - macros
-     - VDD drop (run k5)
-     - VSS drop (run k5)
+     - VDD drop (run t1)
+     - VSS drop (run t1)
    * - 0
      - way 0 of every bank, park macro 0
-     - 6.36 %
-     - 4.08 %
+     - 1.24 %
+     - 0.89 %
    * - 1
      - way 1 of every bank, park macro 1
-     - 6.52 %
-     - 4.10 %
+     - 1.22 %
+     - 0.89 %
    * - 2
      - way 2 of every bank
-     - 6.53 %
-     - 4.10 %
+     - 1.24 %
+     - 0.89 %
    * - 3
      - way 3 of every bank
-     - 7.05 %
-     - 4.13 %
+     - 1.23 %
+     - 0.89 %
    * - functional
      - all 34
-     - 7.54 %
-     - 4.18 %
+     - 1.28 %
+     - 0.89 %
 
 .. list-table::
    :header-rows: 1

@@ -422,16 +422,18 @@ Clocks, resets and test
      - 10 ns
      - both trees in scan shift
 
-The clocks are asynchronous to each other. ``core_clk`` enters at the
-northwest corner. The root (test clock mux and root buffer) sits at the
-northwest corner of the middle band, and a balanced tree fans out from it
-to the four quadrants. Insertion delay is at most 380 ps over every sink,
-SRAM clock pins included, and skew at most 60 ps over the registers, at
-every corner. The tree builder balances every branch to the deepest branch
-behind a clock gate, which gives 400 to 470 ps at SS, so the insertion
-target is not met. A buffer at the centre of the band standing for the
-planned M6/M7 trunk made the tree about 15 ps longer, and larger buffers
-or clusters did not shorten it, so the trunk is not built.
+The clocks are asynchronous to each other. ``core_clk`` and ``scan_clk``
+enter at the northwest corner. The root (both clock muxes and the root
+buffer) sits at the northwest corner of the middle band, and a balanced tree
+fans out from it to the four quadrants. Insertion delay is at most 380 ps
+over every sink, SRAM clock pins included, and skew at most 60 ps over the
+registers, at every corner. The tree builder balances every branch to the
+deepest branch behind a clock gate. With LVT buffers that gave 464 ps at SS
+(run k5), and with SLVT buffers and muxes it gives 371 ps in every mode
+(run t4). The planned M6/M7 trunk of double width is not built: a buffer at
+the centre of the band standing for it made the tree about 15 ps longer, and
+the kit's deck forbids widths of an even multiple of the minimum on M6 and
+M7 (rules M6.W.3 and M7.W.3).
 
 The SRAMs need 50 ps of hold (55 ps with the double derate of their
 typical-only view), and a register with one collar cell arrives about 52 ps
@@ -446,9 +448,12 @@ builds it as skew. Skew is judged over the registers and insertion delay
 over all sinks.
 
 In scan shift, ``scan_clk`` drives both trees through the test clock
-muxes. The APB tree alone is about 300 ps shorter than the core tree, so
-buffers at the APB root make both trees equally long. In functional mode
-this only delays the APB clock, whose paths have 10 ns.
+muxes, which stand side by side. The APB tree alone is shorter than the
+core tree, so buffers at the APB root make both trees equally long from
+their muxes (seven BUFx2 in run t4). The routed repair keeps at least
+60 ps from register to register between the two domains, so that the
+balance left over does not break hold in shift. In functional mode this
+only delays the APB clock, whose paths have 10 ns.
 
 Configuration crosses from the APB domain to the core by a toggle
 handshake, and status comes back the same way with held data. Each reset
@@ -569,7 +574,9 @@ engine, pool table, rewriter and output FIFO.
 ``in_*`` pins sit on the west edge and ``out_*`` pins on the east edge,
 both centred on the band. APB, timestamp, scan and test pins sit near the
 middle of the south edge and reach the band over the south row on M5 and
-M7. The outline follows from the cell area that synthesis measures, so it
+M7. ``core_clk`` and ``scan_clk`` enter on the north edge at the northwest
+corner, above the two clock muxes, since ``scan_clk`` on the south edge
+took 415 ps to reach them and broke the insertion limit in shift. The outline follows from the cell area that synthesis measures, so it
 is fixed at RTL freeze.
 
 Power
@@ -579,9 +586,14 @@ M1 and M2 rails run along the rows. Straps on M8 (east to west) and M9
 (north to south) carry the grid, and the M9 straps are the block's supply
 pins. The plan had M8 and M9 straps only, but the grid could not be built
 that way, since the rails and M8 run alike and the M8 straps need a
-vertical layer below them for their vias. Narrow M7 straps (0.544 um) under
-the M9 straps therefore take the vias down to the rails and to the macros'
-M4 supply bars. Signals are routed on M2 to M7.
+vertical layer below them for their vias. Narrow M7 straps (0.288 um every
+5 um) therefore take the vias down to the rails and to the macros' M4
+supply bars. M8 and M9 straps are 1.6 um wide every 8 um, so each bump pad
+covers two M9 straps of its rail. Rails end at macro halos and at the core
+edges, and with M7 straps every 20 um a rail end with a clock buffer dropped
+9 % (run k5). At 0.288 um the M5 pads of the via stacks are 0.252 um wide,
+clear of the even multiples of M5's width that rule M5.W.3 forbids. Signals
+are routed on M2 to M7.
 
 IR drop is judged at feed points on the M9 straps that stand for the
 chip's bump grid over the block, 40 um apart per rail, which gives about

@@ -171,3 +171,43 @@ around it.
      - 0
      - 68,505
      - Frozen RTL, runs k4 and k5
+   * - t1
+     - working tree after 70f4a64
+     - routed repair
+     - -12.0 (ports 30 ps tighter)
+     - -0.032
+     - +7.1
+     - 0
+     - 0
+     - 68,499
+     - Power grid, clock pins and tree
+   * - t2
+     - working tree after 70f4a64
+     - routed repair
+     - -33.1 (ports 30 ps tighter)
+     - -1.225
+     - +6.6
+     - 0
+     - 0
+     - 68,492
+     - Power grid, clock pins and tree
+   * - t3
+     - working tree after 70f4a64
+     - routed repair
+     - -13.1 (ports 30 ps tighter)
+     - -0.172
+     - +7.2
+     - 0
+     - 0
+     - 68,499
+     - Power grid, clock pins and tree
+   * - t4
+     - c42db15
+     - routed repair
+     - -30.1 (ports 30 ps tighter)
+     - -0.682
+     - +7.1
+     - 0
+     - 0
+     - 68,499
+     - Power grid, clock pins and tree
