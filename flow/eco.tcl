@@ -54,7 +54,11 @@ detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -bottom_routing_layer M2
 route_checks
 
 # REPORTS
+# The constraints are read again first, which takes back the tighter budgets of repair.
 extract_parasitics -ext_model_file $rcx_rules
+read_sdc $::env(FLOW_SDC)
+free_test_controls
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
