@@ -151,8 +151,45 @@ placed worse and routed at -33 ps with the tighter budgets, so that setting was 
      - +7.1 ps
      - 0
 
+Run t5 redid t4's routed repair with a script whose reports read the constraints again
+first, and wrote the same final DEF. Its reports read +1.5 ps of setup, no TNS and
++7.1 ps of hold on the constraints as written.
+
 Sign-off run k7
 ---------------
 
 Run k7 is ``make signoff`` on a clean clone of commit 5fda945 with t4's layout stages,
 at twelve cores for the sign-off command.
+
+Checks that had ended when the record was written::
+
+    PASS  equiv        6 of 6 items passed, 465 s
+    PASS  crossings    11 of 11 items passed, 753 s
+    PASS  coverage     4 of 4 items passed, 1086 s
+    PASS  bench        17 of 17 items passed, 1103 s
+    PASS  lvs          7 of 7 items passed, 1204 s
+    PASS  macros       11 of 11 items passed, 1672 s
+    PASS  rtl          6 of 6 items passed, 1831 s
+    PASS  gatesim      24 of 24 items passed, 1918 s
+    PASS  drc          3 of 3 items passed, 2529 s
+    PASS  mutants      2 of 2 items passed, 2529 s
+    FAIL  electrical   16 of 19 items passed, 2722 s
+            fail slew/func/SS: 2 pins over; worst hold36511/Y 0.3358 ns (at most 0.32), hold31957/Y 0.3235 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2729 s
+    PASS  slack        63 of 63 items passed, 2743 s
+    PASS  corners      14 of 14 items passed, 2744 s
+    PASS  power        5 of 5 items passed, 2985 s
+
+The checks ``lock``, ``size``, ``placement``, ``structure``, ``design`` and ``grid``
+passed too. The worst setup slack is +0.3 ps at SS in ``func`` and ``bist``, and the
+worst hold slack +5.6 ps at FF in ``shift`` and +13.2 ps at FF in ``func``. The mutant
+check caught 26 of 30 over all modules and every mutant in control logic, with the bench's
+new BIST plan check. Its four survivors are those of k5 less the bank strip one.
+
+The two pins over the slew limit are outputs of hold buffers that the routed repair added
+after its slew repair. They are listed in ``signoff/pending``, and the next pass repairs
+slew again after the hold buffers, as a scripted stage on the routed database.
+
+The checks ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals``, ``faults`` and ``record`` had not ended, and neither had our own
+scripts that ``make signoff`` runs after the command, so k7 gave no verdict here.

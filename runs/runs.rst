@@ -211,3 +211,23 @@ around it.
      - 0
      - 68,499
      - Power grid, clock pins and tree
+   * - t5
+     - fb0cb55
+     - routed repair (t4 again)
+     - +1.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 68,499
+     - Power grid, clock pins and tree
+   * - k7
+     - 5fda945
+     - make signoff (not ended)
+     - +1.5 (flow, as t5)
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 68,499
+     - Power grid, clock pins and tree
