@@ -192,4 +192,5 @@ slew again after the hold buffers, as a scripted stage on the routed database.
 
 The checks ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
 ``levels``, ``goals``, ``faults`` and ``record`` had not ended, and neither had our own
-scripts that ``make signoff`` runs after the command, so k7 gave no verdict here.
+scripts that ``make signoff`` runs after the command, when the run was stopped after
+78 minutes, so k7 gave no verdict.
