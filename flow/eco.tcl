@@ -3,8 +3,11 @@ load_stage route 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # EXTRACTED WIRES
-# The routed design is timed as the sign-off times it, on extracted wires.
-extract_parasitics -ext_model_file $rcx_rules
+# The routed design is timed as the sign-off times it, on extracted wires. Extraction
+# hands them to the timer only with -for_timing: without it, the repair and reports of
+# runs up to t5 timed the routed nets on their global-route estimates, which read the two
+# hold buffers that the sign-off found over the slew limit (run k7) as within it.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -43,6 +46,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_hold -hold_margin 3
+# Hold buffers come last, and a weak one on a long wire can break the slew limit (run k7:
+# two HB1 cells into memory write data, 0.336 and 0.324 ns at SS against 0.32), so slew
+# and load are repaired once more after them, with room for what routing adds.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -55,13 +62,14 @@ route_checks
 
 # REPORTS
 # The constraints are read again first, which takes back the tighter budgets of repair.
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_sdc $::env(FLOW_SDC)
 free_test_controls
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops > $::env(FLOW_DIR)/eco_setup.rpt

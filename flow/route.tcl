@@ -20,8 +20,8 @@ detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -bottom_routing_layer 
 route_checks
 
 # REPORTS
-# Slack is read on extracted wires, as sign-off reads it.
-extract_parasitics -ext_model_file $rcx_rules
+# Slack is read on extracted wires, as sign-off reads it; -for_timing hands them to the timer.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
