@@ -126,11 +126,14 @@ early: $(BUILD)/place.odb
 # any part failed. The command loads a flat copy of the layout in each of its timing runs,
 # so it gets fewer cores than the flow to stay within memory.
 SIGNOFF_JOBS ?= 3
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, which the
+# record check of later runs compares against; commit the file after such a run.
+SIGNOFF_ARGS ?=
 OWN_SIGNOFF_CHECKS := own-checks scan-check netlist-bist reset-check
 
 signoff: $(GDS) $(BUILD)/final.v
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

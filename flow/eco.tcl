@@ -70,6 +70,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The report prints nothing when no pin is over, so its end is marked for the CI gate.
+puts "limit check ended: slew, capacitance, fanout"
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops > $::env(FLOW_DIR)/eco_setup.rpt

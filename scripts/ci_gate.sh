@@ -48,6 +48,16 @@ else
     judge "hold slack" "$ok" "arnstadt_nat:slack" "$hold ps"
 fi
 
+# The reports end with the violators of the slew, capacitance and fanout limits, on
+# extracted wires, and a line that marks the end of that report.
+over=$(awk '/^worst slack min/ {n = 0; seen = 1; ended = 0} seen && /VIOLATED/ {n++}
+    seen && /^limit check ended/ {ended = 1} END {if (seen && ended) print n}' "$log")
+if [ -z "$over" ]; then
+    judge "slew and load limits" no "" "no report in the log"
+else
+    judge "slew and load limits" "$([ "$over" -eq 0 ] && echo yes || echo no)" "arnstadt_nat:electrical" "$over pins over"
+fi
+
 faults=$(grep -o "check_wiring: [0-9]* faults" "$log" | tail -1 | awk '{print $2}')
 if [ -z "$faults" ]; then
     judge "unrouted nets" no "" "no wiring check in the log"
