@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow at full size. WNS, TNS and hold are the flow's own
-figures at the slow corner (setup) and the fast corner (hold), on estimated wires up to
-run ci-2 and on extracted wires from run k3 on, not the sign-off command's. Overflow is the global router's, DRC the detailed router's
+figures at the slow corner (setup) and the fast corner (hold), not the sign-off command's.
+Up to run t5 they are on estimated wires: from run k3 on the stages extracted the routed
+wires but did not hand them to the timer (record "Extracted timing and slew after hold").
+From run t6 on they are on extracted wires. Overflow is the global router's, DRC the detailed router's
 markers, area the placed cell area with the macros. The record names the note that
 explains the run. Runs before commit f8b8c86 used a working tree, named by the commits
 around it.
@@ -231,3 +233,33 @@ around it.
      - 0
      - 68,499
      - Power grid, clock pins and tree
+   * - t6
+     - 3fa436a
+     - routed repair (from t5's routing)
+     - +19.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 68,499
+     - Extracted timing and slew after hold
+   * - t7
+     - working tree of 3fa436a
+     - routed repair (from t5's routing)
+     - +17.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 68,499
+     - Extracted timing and slew after hold
+   * - k8
+     - ec90b13
+     - make signoff (SIGNOFF PASS)
+     - +19.3 (flow, as t6)
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 68,499
+     - Extracted timing and slew after hold
