@@ -81,3 +81,8 @@ max = 11999
 [[goal]]
 figure = "bench_bist_groups"
 max = 4
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen at RTL freeze: 63% utilization, 1.25:1
+max = 105990
