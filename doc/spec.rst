@@ -794,15 +794,19 @@ a descriptor that does not park.
    * - ``out_of_order``
      - first fragments last, long datagrams in one bank, the park buffer
        filled past 128 entries, two fragments of different packets parked
-       in one beat while it refills
+       in one beat while it refills, lists released in pairs
    * - ``hazards``
      - fragments of one datagram in adjacent beats and both lanes, a lookup
        behind a bank conflict and waiting writes, four beats of two keys in
        one bank, full rows rewritten while the window is full, a pending
-       context that ages as its first fragment arrives
+       context that ages as its first fragment arrives, streams with one
+       split beat in every few, which must be taken in one cycle a beat
+       plus one a split
    * - ``ageing``
      - full rows, ageing at and past the limit, refresh, scrubber off and
-       on, timestamp wrap
+       on, timestamp wrap, lane-1 lookups of aged contexts every fifth
+       cycle while the scrubber visits their rows, which must all find the
+       context live
    * - ``backpressure``
      - ``out_ready`` in bursts and random at 30% and 85%
    * - ``registers``
@@ -811,10 +815,22 @@ a descriptor that does not park.
      - each reset alone and both in traffic, in every cycle of an APB
        write, during the init sweep
    * - ``bist``
-     - a run with contexts and fragments parked, and one with a faulty
-       macro. At the SRAM model ports, each macro must be enabled and
-       written only while its own group runs, in the order of March C-
+     - a run with contexts and fragments parked, one in which the March
+       must wait while the output holds a flushed fragment back, and one
+       with a faulty macro. At the SRAM model ports, each macro must be
+       enabled and written only while its own group runs, in the order of
+       March C-
 
 All ten runs pass. The worst latency is 13 cycles in ``workload``,
 ``fragments``, ``out_of_order``, ``hazards`` and ``ageing``, so these
 runs reach the limit, and 10 in ``unfragmented``.
+
+One change of the release engine cannot be seen at any port, so no run
+can catch it. It gives release slot 1 the port of another staging entry.
+That port goes into R6 only when a released fragment takes slot 1, and
+then with the L4 flag low, because a released fragment is a later
+fragment without an L4 header. S8 writes the port into ``l4_sport`` and
+the L4 checksum only where that flag is set, so ``out_data`` keeps the
+fragment's own fields. The paired releases in ``out_of_order`` drive the
+slot, and the bench checks there that the port and checksum of every
+released fragment pass unchanged.

@@ -142,6 +142,8 @@ module nat_tb;
   longint    accepted_descriptors = 0;
   longint    first_accept_cycle = -1;
   longint    last_accept_cycle = -1;
+  bit        log_accepts = 0;
+  longint    accept_log [$];
 
   always @(negedge core_clk) begin
     if (accepted_now || !in_valid) begin
@@ -231,6 +233,8 @@ module nat_tb;
     if (core_rst_n && in_valid && in_ready === 1'b1) begin
       accepted_now = 1;
       accepted_beats++;
+      if (log_accepts)
+        accept_log.push_back(cycle);
       if (current != null) begin
         for (int lane = 0; lane < 2; lane++)
           if (current.lanes[lane] != null) begin
@@ -827,6 +831,23 @@ module nat_tb;
     wait_quiet();
     release_open_lists();
     check_counters("out of order");
+
+    // lists released in pairs, so that both slots of a release beat carry
+    // fragments of lists with different translations
+    for (int round = 0; round < 4; round++) begin
+      stream.delete();
+      keys.delete();
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(random_key(random_proto()));
+        later_parts(stream, keys[i], 5);
+      end
+      send_stream(stream);
+      wait_quiet();
+      for (int i = 0; i < 8; i += 2)
+        send_beat(first_fragment(keys[i]), first_fragment(keys[i + 1]));
+      wait_quiet();
+    end
+    check_counters("out of order after paired releases");
   endtask
 
   // HAZARDS
@@ -1072,6 +1093,50 @@ module nat_tb;
 
     scrub_against_lanes();
     check_counters("hazards after scrubs against lanes");
+
+    split_cost();
+    check_counters("hazards after split streams");
+  endtask
+
+  // A split costs the beat and every beat behind it one cycle, and in_ready
+  // falls only where a beat would wait more than three cycles. With out_ready
+  // high and no change to the table, a stream in which one beat of every few
+  // splits is therefore taken in one cycle a beat plus one a split. Both
+  // lanes of a split beat look up known keys of one bank.
+  task automatic split_cost();
+    bit [87:0] keys [$];
+    for (int i = 0; i < 16; i++) begin
+      bit [10:0] index = {3'(i % 8), 8'(random.range(0, 255))};
+      while (model.row_count[index] >= ROW_WAYS || model.row_may_shrink(index))
+        index[7:0] = 8'(random.range(0, 255));
+      keys.push_back(steered_key(index, random_proto()));
+      send_beat(first_fragment(keys[i]), null);
+    end
+    wait_quiet();
+
+    for (int gap = 0; gap <= 7; gap++) begin
+      int     beats = 0;
+      longint span;
+      accept_log.delete();
+      log_accepts = 1;
+      repeat (5) begin
+        int bank = random.range(0, 7);
+        send_beat(later_fragment(keys[bank], 1, 0), later_fragment(keys[bank + 8], 1, 0));
+        beats++;
+        repeat (gap) begin
+          send_beat(unfragmented(random_key(random_proto())), unfragmented(random_key(random_proto())));
+          beats++;
+        end
+      end
+      wait_sent();
+      @(posedge core_clk);
+      log_accepts = 0;
+      span = accept_log[accept_log.size() - 1] - accept_log[0] + 1;
+      if (span > beats + 5)
+        fail($sformatf("%0d beats with 5 splits, %0d beats apart, took %0d cycles to accept, expected %0d", beats,
+                       gap, span, beats + 5));
+      wait_quiet();
+    end
   endtask
 
   // Aged contexts in empty rows of the even banks meet lookups and refreshes
@@ -1265,6 +1330,66 @@ module nat_tb;
     wait_quiet();
     jump_and_idle(18 * 256, SCRUB_PERIOD + 40);
     check_counters("ageing");
+
+    scrub_against_lane1();
+    check_counters("ageing after scrubs against lane 1");
+  endtask
+
+  // Later fragments of an aged context come in lane 1 every fifth cycle, one
+  // row in each even bank. A scrub visit reads the row only in a cycle
+  // without a lane read, so when it reaches S6 a read of the row is in S2 to
+  // S5 and the visit is cancelled. Every lookup must find the context live.
+  task automatic scrub_against_lane1();
+    bit [87:0] keys [4];
+    nat_record lookups [$];
+    int        rounds = 300;
+    set_scrub(0);
+    foreach (keys[b]) begin
+      bit [10:0] index = {3'(2 * b), 8'(random.range(0, 255))};
+      while (model.row_count[index] > 0)
+        index[7:0] = 8'(random.range(0, 255));
+      keys[b] = steered_key(index, random_proto());
+      send_beat(null, first_fragment(keys[b]));
+    end
+    wait_quiet();
+    ts_jump = (int'(model.age_limit) + 2) * 256;
+    wait_cycles(4);
+
+    // The scrubber comes on once the reads run.
+    accept_log.delete();
+    log_accepts = 1;
+    for (int round = 0; round < rounds; round++) begin
+      foreach (keys[b]) begin
+        lookups.push_back(later_fragment(keys[b], round % 8 + 1, 0));
+        send_beat(null, lookups[lookups.size() - 1]);
+      end
+      send_idle(1);
+    end
+    wait_cycles(20);
+    set_scrub(1);
+    wait_sent();
+    @(posedge core_clk);
+    log_accepts = 0;
+    set_scrub(0);
+    if (accept_log.size() != 4 * rounds)
+      fail($sformatf("bench: %0d lookup beats accepted, expected %0d", accept_log.size(), 4 * rounds));
+    else
+      foreach (accept_log[i])
+        if (accept_log[i] - accept_log[0] != i + i / 4) begin
+          fail($sformatf("bench: lookup beat %0d accepted in cycle %0d, off its fifth-cycle slot", i, accept_log[i]));
+          break;
+        end
+    wait_quiet();
+    release_open_lists();
+
+    foreach (lookups[i])
+      if (lookups[i].state != REC_LEFT || lookups[i].out.status != XLAT_CONTEXT) begin
+        fail($sformatf("handle %h, a lane-1 lookup of an aged context that scrub visits met, %s, expected %s",
+                       lookups[i].in.pkt_handle, lookups[i].state == REC_LEFT ?
+                       {"left as ", status_name(lookups[i].out.status)} : "never left", status_name(XLAT_CONTEXT)));
+        break;
+      end
+    set_scrub(1);
   endtask
 
   // OUTPUT BACKPRESSURE
@@ -1901,7 +2026,7 @@ module nat_tb;
   endfunction
 
   task automatic run_bist(output bit [31:0] status, output bit [31:0] fail_low, output bit [31:0] fail_high,
-                          output bit [31:0] cycles);
+                          output bit [31:0] cycles, input bit report = 1);
     bit seen_busy = 0;
     int polls = 0;
     plan_arm();
@@ -1930,8 +2055,10 @@ module nat_tb;
     apb_read(REG_BIST_FAIL_LO, fail_low);
     apb_read(REG_BIST_FAIL_HI, fail_high);
     apb_read(REG_BIST_CYCLES, cycles);
-    $display("FIGURE bist_cycles %0d", cycles);
-    $display("FIGURE bist_groups %0d", status[7:4]);
+    if (report) begin
+      $display("FIGURE bist_cycles %0d", cycles);
+      $display("FIGURE bist_groups %0d", status[7:4]);
+    end
     if (cycles == 0 || cycles > 11999)
       fail($sformatf("BIST_CYCLES %0d, expected 1 to 11999", cycles));
     if (status[7:4] != 4)
@@ -2038,6 +2165,41 @@ module nat_tb;
     wait_quiet();
     release_open_lists();
     check_counters("bist");
+
+    bist_against_held_output();
+    check_counters("bist against a held output");
+  endtask
+
+  // One fragment is parked and out_ready is held low until the output holds,
+  // then BIST starts. The pipeline drains, but the flushed fragment can only
+  // go into a beat of its own, which is not made while the output holds. The
+  // March must therefore wait until out_ready has risen.
+  task automatic bist_against_held_output();
+    bit [31:0] status;
+    bit [31:0] fail_low;
+    bit [31:0] fail_high;
+    bit [31:0] cycles;
+    send_beat(later_fragment(random_key(random_proto()), 1, 0), null);
+    wait_quiet();
+    if (model.open_parked != 1)
+      fail($sformatf("bench: %0d fragments parked, wanted 1", model.open_parked));
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    repeat (6)
+      send_beat(unfragmented(random_key(random_proto())), unfragmented(random_key(random_proto())));
+    wait_sent();
+    fork
+      begin
+        wait_cycles(400);
+        if (plan_started)
+          fail("BIST March started while the output held and the flushed fragment had no beat");
+        ready_mode = READY_HIGH;
+      end
+    join_none
+    run_bist(status, fail_low, fail_high, cycles, 0);
+    if (!status[3])
+      fail($sformatf("BIST failed with no fault planted: STATUS %h", status));
+    wait_quiet();
   endtask
 
   initial begin
