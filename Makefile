@@ -192,10 +192,11 @@ clock-tree-fails: $(BUILD)/final.def $(OWN)/final.spef
 	CLOCK_MODE=func CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(OWN)/final.spef INSERTION_LIMIT_PS=100 SKEW_LIMIT_PS=5 \
 		$(CHECK) scripts/clock_tree.tcl $(call own_fail,clock_tree_fails)
 
-# Rule, width and layers of the routed clock trunk.
+# Rule, width and layers of the routed clock trunk, and of the scan clock's route to the muxes.
 clock-trunk: $(BUILD)/final.def
 	@mkdir -p $(OWN)
 	python3 scripts/clock_trunk.py $< $(BUILD)/clock_trunk.txt $(call own_pass,clock_trunk)
+	python3 scripts/clock_trunk.py $< $(BUILD)/scan_clock_route.txt scan_clock_route $(call own_pass,scan_clock_route)
 
 # Two copies of the final layout: one whose trunk rule has the minimum width on M6, and one
 # whose second trunk net has its M6 wires on M4. Each must fail.

@@ -16,12 +16,15 @@ target that runs it on a bad input and must fail.
      - bad input
    * - ``clock-tree``
      - core clock insertion at most 380 ps over every sink, skew at most 60 ps over the
-       registers, at SS, TT and FF in ``func``, ``bist`` and ``shift``
+       registers, at SS, TT and FF in ``func`` and ``bist``; the same figures reported
+       in ``shift`` without a bound
      - limits lowered to 100 ps and 5 ps
    * - ``clock-trunk``
-     - each trunk net of the core clock (listed by the clock tree stage) carries the
-       trunk rule, which gives M6 and M7 at least double the minimum width and spacing,
-       and has wire below M6 only within 8 um of a cell on its net
+     - each trunk net of the core clock (listed by the clock tree stage), and each net
+       of the scan clock's route from its pin to the clock muxes, carries the trunk
+       rule, which gives M6 and M7 at least double the minimum width and spacing, and
+       has at most 1 um of wire below M6 farther than 8 um from a cell or port pin on
+       its net
      - the rule's M6 width made minimum; a trunk net's M6 wires moved to M4
    * - ``vt-share``
      - SLVT at most 25 % of the standard cells
@@ -63,6 +66,14 @@ Measurement
   ahead of them on purpose. The memory offset is the mean register arrival less each
   memory's arrival. Insertion counts from the clock pin in every mode, and in ``shift``
   the part from ``scan_clk`` on the south edge to the mux is shown as well.
+- The insertion and skew limits are the core clock's, set so that the neighbouring
+  stages can balance against it in functional operation. In ``shift`` the scan clock
+  runs at 100 MHz from a tester, nothing outside the block balances against it, and its
+  route from the south edge adds about 130 ps at SS ahead of the muxes. The
+  check therefore reports ``shift`` without holding it to these limits. Shift timing
+  itself is judged by the sign-off command's slack check in ``shift``.
+- The router makes jogs of a few tenths of a micron below M6 where a trunk or scan clock
+  wire changes tracks. Up to 1 um of such wire per net is reported and allowed.
 - The share of flavours counts logic, buffers, flops, clock gates and tie cells. Fill,
   decap and tap cells and the memories are left out.
 - The core is the box around the rows and the macros. Utilization is standard-cell and

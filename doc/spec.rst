@@ -580,10 +580,27 @@ engine, pool table, rewriter and output FIFO.
 ``in_*`` pins sit on the west edge and ``out_*`` pins on the east edge,
 both centred on the band. APB, timestamp, scan and test pins sit near the
 middle of the south edge and reach the band over the south row on M5 and
-M7. ``core_clk`` and ``scan_clk`` enter on the north edge at the northwest
-corner, above the two clock muxes, since ``scan_clk`` on the south edge
-took 415 ps to reach them and broke the insertion limit in shift. The outline follows from the cell area that synthesis measures, so it
-is fixed at RTL freeze.
+M7. ``core_clk`` enters on the north edge at the northwest corner, above the
+two clock muxes. The outline follows from the cell area that synthesis
+measures, so it is fixed at RTL freeze.
+
+``scan_clk`` enters on the south edge on M7, at the west end of the scan
+pins, and has a route of its own to the test inputs of both clock muxes:
+
+- north on M7 over the south macro row to its port buffer at the band's
+  south edge,
+- west on M6 along the band to a second buffer at the band's southwest
+  corner,
+- north on M7 up the band's west end to the two muxes, which take it from
+  one net.
+
+Both buffers are BUFx16f cells placed by the floorplan script, and the
+three nets take the clock trunk's wide rule and are routed with the trunk,
+before any other signal net. The insertion and skew limits are the core
+clock's, set for balance with the neighbouring stages in functional
+operation, so in ``shift`` the scan clock's insertion is reported but not
+bound. Shift timing must close, and it does not depend on this route,
+since both trees take ``scan_clk`` from the same net.
 
 Power
 -----

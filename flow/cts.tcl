@@ -25,16 +25,6 @@ set_clock_latency -$memory_offset $memory_clock_pins
 foreach mux [get_cells -hierarchical *_clock_mux.u_mux] {
     replace_cell $mux AO22x2_ASAP7_75t_SL
 }
-# The port buffer of scan_clk drives the test inputs of both clock muxes. As placed it was
-# a BUFx2 of 46 ps at SS, which put shift 7 ps over the insertion limit. scan_clk is no
-# clock in functional mode, so repair would size it down again unless it is kept.
-foreach iterm [[[[ord::get_db_block] findBTerm scan_clk] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-        replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_SL
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
 set max_skew 40
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -88,6 +78,15 @@ foreach net $trunk_nets {
     puts [format "clock trunk: %s from %s (%.1f, %.1f) to %s (%.1f, %.1f) um" [$net getName] \
         [$driver getName] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
         [$load_inst getName] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+}
+close $handle
+
+# The scan clock's route from its south pin to the clock muxes, kept since the floorplan,
+# takes the same rule.
+set handle [open $::env(FLOW_DIR)/scan_clock_route.txt w]
+foreach name {scan_clk scan_clock_band scan_clock_roots} {
+    assign_ndr -ndr clock_trunk -net $name
+    puts $handle $name
 }
 close $handle
 set branch [[$trunk_net getFirstOutput] getInst]

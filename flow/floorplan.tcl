@@ -159,10 +159,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # PINS
 # Descriptors enter on the west and leave on the east, centred on the band between the
-# macro rows. APB, timestamp, scan, test and resets sit near the middle of the south edge.
-# The core clock and the scan clock enter at the northwest corner and run south over the
-# first macro on M7, between the M7 power straps. On the south edge, the scan clock took
-# 415 ps at SS to reach the clock muxes (run k5).
+# macro rows. APB, timestamp, scan, test and resets sit near the middle of the south edge,
+# scan_clk at the west end of that span. The core clock enters at the northwest corner and
+# runs south over the first macro on M7, between the M7 power straps.
 set band_y0 [expr {$core_y0 + $macro_height}]
 set band_y1 [expr {$core_y1 - $macro_height}]
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
@@ -189,7 +188,8 @@ set_io_pin_constraint -pin_names $east_pins -region right:$pin_span
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_span
 set strap_gap_middle [expr {$core_x0 + 1.0 + 0.144 + 1.25}]
 place_pin -pin_name core_clk -layer M7 -location [list [expr {$strap_gap_middle + 5.0}] $die_y1] -force_to_die_boundary
-place_pin -pin_name scan_clk -layer M7 -location [list [expr {$strap_gap_middle + 7.5}] $die_y1] -force_to_die_boundary
+set scan_clock_x [expr {$strap_gap_middle + 2.5 * round(($south_middle - 42.5 - $strap_gap_middle) / 2.5)}]
+place_pin -pin_name scan_clk -layer M7 -location [list $scan_clock_x 0] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 # CLOCK ROOT
@@ -213,5 +213,60 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     set x [expr {$x + [[$inst getMaster] getWidth] + [$site_object getWidth]}]
 }
+
+# SCAN CLOCK ROUTE
+# scan_clk runs from its south pin north over the south macro row on M7 to a port buffer at
+# the band's south edge, west along the band on M6 to a second buffer at the band's
+# southwest corner, and north on M7 to the test inputs of both clock muxes. Both muxes take
+# it from the same net, so the core and APB trees stay matched in shift. The clock tree
+# stage gives these nets the trunk's wide rule, and the router lays them on M6 and M7 before
+# any other signal net. scan_clk is no clock in functional mode, so repair would resize or
+# rebuffer these cells and nets unless they are kept.
+proc place_in_row {inst x y} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set x [expr {round($x * [$block getDbUnitsPerMicron])}]
+    set y [expr {round($y * [$block getDbUnitsPerMicron])}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] <= $x && [$box xMax] > $x} {
+            set column [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
+            set width [[$inst getMaster] getWidth]
+            # Step east past taps already in the row.
+            set moved 1
+            while {$moved} {
+                set moved 0
+                foreach other [$block getInsts] {
+                    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+                    set other_box [$other getBBox]
+                    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+                        [$other_box xMin] < $column + $width && [$other_box xMax] > $column} {
+                        set column [expr {[$box xMin] + ([$other_box xMax] - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+                        set moved 1
+                    }
+                }
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $column [$box yMin]
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "floorplan: no row at ($x, $y) for [$inst getName]"
+}
+# The inserted buffers and nets get numbers added to their names, so they are renamed.
+set scan_clock_net scan_clk
+foreach buffer {scan_clock_port_buffer scan_clock_corner_buffer} {
+    set inserted [$block findInst [get_full_name [insert_buffer -net $scan_clock_net \
+        -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name scan_clock_buffer -net_name scan_clock_net]]]
+    $inserted rename $buffer
+    set scan_clock_net [[[$inserted findITerm Y] getNet] getName]
+}
+[[[$block findInst scan_clock_port_buffer] findITerm Y] getNet] rename scan_clock_band
+[[[$block findInst scan_clock_corner_buffer] findITerm Y] getNet] rename scan_clock_roots
+place_in_row [$block findInst scan_clock_port_buffer] $scan_clock_x [expr {$band_y0 + 2 * $halo}]
+place_in_row [$block findInst scan_clock_corner_buffer] $root_x [expr {$band_y0 + 2 * $halo}]
+set_dont_touch [get_cells {scan_clock_port_buffer scan_clock_corner_buffer}]
+set_dont_touch [get_nets {scan_clk scan_clock_band scan_clock_roots}]
 
 save_stage floorplan

@@ -28,11 +28,15 @@ foreach net [$block getNets] {
     }
 }
 puts "clock trunk: [llength $trunk_names] nets routed first, [llength $held] nets held back"
+# The scan clock's route takes the same rule and is no clock to the router, so M6 and M7
+# are its signal layers for this call.
+set_routing_layers -signal $tree_layers -clock $tree_layers
 global_route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 foreach net $held {
     $net clearSpecial
 }
+set_routing_layers -signal $signal_layers -clock $tree_layers
 
 # GLOBAL ROUTE
 # M2 loses half its room to pin access and rails, M3 a quarter.

@@ -174,7 +174,7 @@ foreach bterm [$block getBTerms] {
         set ok [expr {$west && $y > $band_y0 && $y < $band_y1}]
     } elseif {[string match out_* $name]} {
         set ok [expr {$east && $y > $band_y0 && $y < $band_y1}]
-    } elseif {$name in {core_clk scan_clk}} {
+    } elseif {$name eq "core_clk"} {
         set ok [expr {$north && $x < $core_x0 + 20}]
     } else {
         set ok [expr {$south && abs($x - $middle) < 45}]

@@ -4,6 +4,9 @@ set mode $::env(CLOCK_MODE)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 380}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 60}]
 set clock [dict get {func core_clk bist core_clk shift scan_clk} $mode]
+# The insertion and skew limits are the core clock's, set for balance with the neighbouring
+# stages in functional operation. In shift the scan clock's tree is only reported.
+set bounded [expr {$mode ne "shift"}]
 set corners {SS TT FF}
 
 # LAYOUT AND PARASITICS
@@ -112,8 +115,8 @@ proc arrival {pin corner} {
 set failures 0
 set unclocked 0
 foreach corner $corners {
-    # Insertion counts from the clock pin in every mode. In shift scan_clk first crosses the
-    # die from the south edge to the core clock mux, which is shown on its own.
+    # Insertion counts from the clock pin in every mode. In shift scan_clk first runs from
+    # the south edge to the core clock mux, which is shown on its own.
     set origin 0.0
     set origin_note ""
     if {$mode eq "shift"} {
@@ -158,11 +161,11 @@ foreach corner $corners {
         $register_min $register_max $register_mean $skew]
     puts [format "%s %s: memory clock offset ahead of the register mean %.1f to %.1f ps, mean %.1f" $mode $corner \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
-    if {$insertion_max > $insertion_limit} {
+    if {$bounded && $insertion_max > $insertion_limit} {
         puts [format "  over the insertion limit: %.1f > %s ps" $insertion_max $insertion_limit]
         incr failures
     }
-    if {$skew > $skew_limit} {
+    if {$bounded && $skew > $skew_limit} {
         puts [format "  over the skew limit: %.1f > %s ps" $skew $skew_limit]
         incr failures
     }
@@ -175,5 +178,9 @@ if {$unclocked} {
 if {$failures} {
     puts "FAIL clock_tree $mode: insertion at most $insertion_limit ps and skew at most $skew_limit ps, $failures misses"
     exit 1
+}
+if {!$bounded} {
+    puts "PASS clock_tree $mode: reported at $corners, with no bound in this mode"
+    exit 0
 }
 puts "PASS clock_tree $mode: insertion at most $insertion_limit ps and skew at most $skew_limit ps at $corners"

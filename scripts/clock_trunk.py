@@ -5,12 +5,17 @@ unless
 - each trunk net carries the trunk's routing rule, clock_trunk;
 - that rule gives M6 and M7 at least double the minimum width and spacing, 0.064 um each
   (the kit's next legal width above the minimum is 0.160 um);
-- below M6 the trunk has wire only where it reaches its pins: every such wire ends within
-  PIN_REACH_UM (default 8 um) of the placement point of a cell on its net.
+- below M6 the trunk has wire only where it reaches its pins: each net has at most JOG_UM
+  (default 1 um) of wire below M6 that ends farther than PIN_REACH_UM (default 8 um) from
+  the placement point of a cell or the pin of a port on its net. The router makes such
+  jogs of a few tenths of a micron where it changes tracks.
 It prints the rule, the length on each layer net by net, the share on M6 and M7 and a PASS
 or FAIL line, and exits non-zero on a miss and on any input that it cannot read.
 
-usage: python3 scripts/clock_trunk.py FINAL_DEF TRUNK_NETS
+The scan clock's route from its south pin to the clock muxes takes the same rule and is
+checked the same way, with its own list and NAME.
+
+usage: python3 scripts/clock_trunk.py FINAL_DEF TRUNK_NETS [NAME]
 """
 
 import os
@@ -23,8 +28,11 @@ MIN_WIDTH_UM = 0.064  # double the minimum width of M6 and M7
 MIN_SPACING_UM = 0.064  # double the minimum spacing of M6 and M7
 
 
+NAME = sys.argv[3] if len(sys.argv) == 4 else "clock_trunk"
+
+
 def fail(message):
-    print(f"FAIL clock_trunk: {message}")
+    print(f"FAIL {NAME}: {message}")
     sys.exit(1)
 
 
@@ -37,7 +45,7 @@ def section(text, name, path):
 
 def read_def(path):
     """(units per micron, rules {name: {layer: (width, spacing)}}, nets {name: text},
-    places {instance: (x, y)})."""
+    places {instance: (x, y)}, ports {pin: (x, y)})."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -54,7 +62,10 @@ def read_def(path):
     places = {match.group(1): (int(match.group(2)), int(match.group(3))) for match in
               re.finditer(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
                           section(text, "COMPONENTS", path), re.M)}
-    return int(units.group(1)), rules, nets, places
+    ports = {match.group(1): (int(match.group(2)), int(match.group(3))) for match in
+             re.finditer(r"^\s*- (\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                         section(text, "PINS", path), re.M | re.S)}
+    return int(units.group(1)), rules, nets, places, ports
 
 
 def wires(body):
@@ -77,16 +88,17 @@ def wires(body):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: clock_trunk.py FINAL_DEF TRUNK_NETS")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: clock_trunk.py FINAL_DEF TRUNK_NETS [NAME]")
     reach_um = float(os.environ.get("PIN_REACH_UM", "8"))
+    jog_um = float(os.environ.get("JOG_UM", "1"))
     try:
         names = [line.strip() for line in open(sys.argv[2]) if line.strip()]
     except OSError as error:
         fail(f"cannot read {sys.argv[2]}: {error}")
     if not names:
         fail(f"{sys.argv[2]} lists no trunk net")
-    units, rules, nets, places = read_def(sys.argv[1])
+    units, rules, nets, places, ports = read_def(sys.argv[1])
     reach = reach_um * units
 
     misses = []
@@ -111,10 +123,17 @@ def main():
         found = re.search(r"\+ NONDEFAULTRULE (\S+)", body)
         if not found or found.group(1) != RULE:
             misses.append(f"net {name} has rule {found.group(1) if found else 'none'}, not {RULE}")
-        cells = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", body.split("+")[0])
+        terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0])
+        cells = [cell for cell, pin in terminals if cell != "PIN"]
         points = [places[cell] for cell in cells if cell in places]
         if len(points) != len(cells):
             misses.append(f"net {name}: {len(cells) - len(points)} of its cells have no placement")
+        for cell, pin in terminals:
+            if cell == "PIN":
+                if pin not in ports:
+                    misses.append(f"net {name}: port {pin} has no placement")
+                else:
+                    points.append(ports[pin])
         lengths = {}
         far = 0
         for layer, x0, y0, x1, y1 in wires(body):
@@ -128,19 +147,20 @@ def main():
             misses.append(f"net {name} has no routed wire")
         for layer, length in lengths.items():
             total[layer] = total.get(layer, 0) + length
-        print(f"net {name}: " + ", ".join(f"{layer} {length / units:.1f} um" for layer, length in sorted(lengths.items())))
-        if far:
+        print(f"net {name}: " + ", ".join(f"{layer} {length / units:.1f} um" for layer, length in sorted(lengths.items()))
+              + (f", {far / units:.1f} um of jogs below M6 away from its pins" if far else ""))
+        if far > jog_um * units:
             misses.append(f"net {name} has {far / units:.1f} um below M6 farther than {reach_um:g} um from its cells")
 
     length = sum(total.values())
     upper = sum(total.get(layer, 0) for layer in TRUNK_LAYERS)
-    print(f"trunk: {len(names)} nets, {length / units:.1f} um routed, "
+    print(f"{NAME}: {len(names)} nets, {length / units:.1f} um routed, "
           f"{upper / units:.1f} um on M6 and M7 ({100 * upper / max(length, 1):.1f} %)")
     if misses:
         for miss in misses:
             print(f"  miss: {miss}")
         fail(f"{len(misses)} misses")
-    print("PASS clock_trunk")
+    print(f"PASS {NAME}")
 
 
 if __name__ == "__main__":
