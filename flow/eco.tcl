@@ -23,15 +23,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# PORT MARGINS
-# The flow read the descriptor inputs about 25 ps kinder than the sign-off, and missed
-# 5 ps of APB input hold at the typical corner, which it does not time (run k5). Repair
-# sees those budgets tightened by that much; the reports below read the constraints again.
-set core_edge [at_mean_arrival core_clk]
-set_input_delay {*}$core_edge -max [expr {270 + 30}] [get_ports {in_valid in_data[*] out_ready}]
-set apb_edge [at_mean_arrival apb_clk]
-set_input_delay {*}$apb_edge -min -15 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-
 # SHIFT HOLD
 # In shift both trees run on scan_clk, so data from the APB registers to the core's, and
 # back, must hold there, while the functional constraints leave these crossings out of
@@ -61,7 +52,7 @@ detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -bottom_routing_layer M2
 route_checks
 
 # REPORTS
-# The constraints are read again first, which takes back the tighter budgets of repair.
+# The constraints are read again first, which takes back the shift hold bounds of repair.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_sdc $::env(FLOW_SDC)
 free_test_controls
