@@ -19,7 +19,7 @@ export QT_QPA_PLATFORM := offscreen
 .PHONY: all synth floorplan pdn scan place cts route eco finish gds views picture picture-trunk bench early \
 	check-floorplan check-floorplan-fails equivalence signoff ci ci-bench ci-layout ci-early ci-route equivalence-ci clean FORCE \
 	scan-chains scan-check scan-check-fails netlist-bist netlist-bist-fails reset-check reset-check-fails \
-	bench-bist-plan-fails
+	bench-bist-plan-fails lanes-check
 .DELETE_ON_ERROR:
 
 all: gds
@@ -386,6 +386,21 @@ reset-check: $(RESET_CHECK)/files.f
 reset-check-fails: $(RESET_CHECK)/files.f
 	if $(call simulate,$<,reset_x_tb,+skip_reset=core) > $(RESET_CHECK)/fails.log 2>&1; then exit 1; fi
 	grep "RESET CHECK FAIL: [0-9]* errors" $(RESET_CHECK)/fails.log
+
+# LANE COUNT
+# The block elaborates at LANES = 2, and stops with its message at LANES = 1, which is not
+# built.
+LANES_CHECK := $(BUILD)/lanes_check
+
+$(LANES_CHECK)/files.f: $(BUILD)/kit_cells.v $(RTL_LIST)
+	mkdir -p $(@D)
+	printf '%s\n' $(SRAM_MODELS) $(BUILD)/kit_cells.v $(RTL_FILES) tb/lanes_tb.sv > $@
+
+lanes-check: $(LANES_CHECK)/files.f
+	$(call simulate,$<,lanes_two_tb,) > $(LANES_CHECK)/two.log 2>&1 || { tail -20 $(LANES_CHECK)/two.log; exit 1; }
+	grep "LANES CHECK" $(LANES_CHECK)/two.log
+	if $(call simulate,$<,lanes_one_tb,) > $(LANES_CHECK)/one.log 2>&1; then tail -5 $(LANES_CHECK)/one.log; exit 1; fi
+	grep "built and verified for LANES = 2 only" $(LANES_CHECK)/one.log
 
 # The equivalence check takes the netlist of the last stage that the layout reached.
 LAST_STAGE ?= $(if $(wildcard $(BUILD)/eco.odb),eco,$(if $(wildcard $(BUILD)/route.odb),route,$(if $(wildcard $(BUILD)/cts.odb),cts,place)))

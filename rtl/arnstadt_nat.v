@@ -248,6 +248,15 @@ module arnstadt_nat #(
         .read_data  (pool_read_data)
     );
 
+    // LANE COUNT
+    // Only the two-lane block is built and verified, so any other value stops
+    // elaboration.
+    generate
+        if (LANES != 2) begin : g_lanes_not_built
+            $error("arnstadt_nat is built and verified for LANES = 2 only");
+        end
+    endgenerate
+
     // REWRITE LANES
     wire [LANES-1:0] r8_lane_valid;
     wire [511:0]     r8_beat;
