@@ -84,26 +84,99 @@ $(GDS): $(BUILD)/klayout.lyt | $(BUILD)/final.def
 gds: $(GDS)
 
 # HAND-OFF VIEWS
-# A timing model for each corner, the abstract, the parasitics, the netlist and the
-# constraints of each mode. OpenROAD reads the final DEF here, since the layout tool keeps
-# its sign-off aim, factors beyond the derates, in its own database.
+# A timing model and the extracted wires for each corner, the abstract, the netlist and the
+# constraints of each mode, beside the GDS. OpenROAD reads the final DEF here, since the
+# layout tool keeps its sign-off aim, factors beyond the derates, in its own database.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func bist shift
+VIEW_SESSION := openroad -exit -no_splash -threads 1
+VIEW_TIMER := sta -no_init -no_splash -exit -threads 1
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(BUILD)/final.v
-	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
-	mkdir -p $(VIEWS)/sdc
-	cp constraints/*.sdc $(VIEWS)/sdc/
-	ls $(VIEWS) $(VIEWS)/sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+		$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc) $(GDS)
+	ls -l $(VIEWS) $(VIEWS)/sdc $(GDS)
 
-$(VIEWS)/view_func.sdc: constraints/functional.sdc
+# Each corner's model comes from an SDC without the port drivers, which the user of the
+# view supplies. Left in, the clock port's driver was counted into every arc.
+$(VIEWS)/view_func.sdc: constraints/func.sdc constraints/functional.sdc
 	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $(VIEWS)/view_functional.sdc
-	printf 'set collar_select 0\nsource $(VIEWS)/view_functional.sdc\n' > $@
+	sed -e '/^set_driving_cell/d' constraints/functional.sdc > $(VIEWS)/view_functional.sdc
+	sed -e 's|^source constraints/functional.sdc|source $(VIEWS)/view_functional.sdc|' $< > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.def $(VIEWS)/view_func.sdc
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) openroad -exit -no_splash flow/views.tcl > $(VIEWS)/$*.log 2>&1 \
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/final.def $(VIEWS)/view_func.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(VIEW_SESSION) flow/views.tcl > $(VIEWS)/$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/$*.log; exit 1)
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.def flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=abstract VIEW_DIR=$(VIEWS) $(VIEW_SESSION) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 \
+		|| (tail -20 $(VIEWS)/abstract.log; exit 1)
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# The mode files take the shared constraints in line, so that they read from any folder.
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc constraints/functional.sdc
+	mkdir -p $(@D)
+	sed -e '/^source constraints\/functional.sdc/{r constraints/functional.sdc' -e 'd}' $< > $@
+
+# VIEW READ-BACK
+# Each view is read in a session of its own by the tool that chip integration uses. The
+# abstract and the models time a wrapper that holds the block as a macro, with the port
+# budgets, at each corner. The netlist is timed flat with each corner's wires, and the GDS
+# is opened in KLayout. Each part prints its figures and a PASS or FAIL line.
+VIEW_CHECK := $(VIEWS)/check
+# Functional mode is read at every corner by the flat runs.
+VIEW_TEST_MODES := bist shift
+VIEW_DIE = $(shell awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(BUILD)/final.def)
+view_pass = > $(VIEW_CHECK)/$(1).log 2>&1; status=$$?; grep -E '^(VIEW|PASS|FAIL|  )' $(VIEW_CHECK)/$(1).log; \
+	test $$status -eq 0 && grep -q '^PASS' $(VIEW_CHECK)/$(1).log
+# $(call view_abstract,LEF)
+view_abstract = VIEW_LEF=$(1) VIEW_LIB=$(VIEWS)/$(TOP)_SS.lib VIEW_NETLIST=$(VIEWS)/$(TOP).v VIEW_TOP=$(TOP) \
+	VIEW_DIE="$(VIEW_DIE)" $(VIEW_SESSION) scripts/views_abstract.tcl
+
+.PHONY: views-check views-check-fails views-abstract views-gds $(addprefix views-timing-,$(VIEW_CORNERS)) \
+	$(addprefix views-flat-,$(VIEW_CORNERS)) $(addprefix views-mode-,$(VIEW_TEST_MODES))
+
+views-check: views
+	$(MAKE) -k views-abstract views-gds $(addprefix views-timing-,$(VIEW_CORNERS)) \
+		$(addprefix views-flat-,$(VIEW_CORNERS)) $(addprefix views-mode-,$(VIEW_TEST_MODES))
+
+views-abstract:
+	@mkdir -p $(VIEW_CHECK)
+	$(call view_abstract,$(VIEWS)/$(TOP).lef) $(call view_pass,abstract)
+
+$(addprefix views-timing-,$(VIEW_CORNERS)): views-timing-%:
+	@mkdir -p $(VIEW_CHECK)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) VIEW_WRAPPER=tests/cases/views_wrapper.v \
+		VIEW_WRAPPER_SDC=tests/cases/views_wrapper.sdc $(VIEW_SESSION) scripts/views_timing.tcl $(call view_pass,timing_$*)
+
+$(addprefix views-flat-,$(VIEW_CORNERS)): views-flat-%:
+	@mkdir -p $(VIEW_CHECK)
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_SPEF=$(VIEWS)/$(TOP)_$*.spef VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) \
+		$(VIEW_TIMER) scripts/views_flat.tcl $(call view_pass,flat_$*)
+
+# The other modes' constraints are read on the netlist with the wires of SS. The netlist is
+# timed in OpenSTA alone, which needs no technology.
+$(addprefix views-mode-,$(VIEW_TEST_MODES)): views-mode-%:
+	@mkdir -p $(VIEW_CHECK)
+	VIEW_CORNER=SS VIEW_MODE=$* VIEW_SPEF=$(VIEWS)/$(TOP)_SS.spef VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) \
+		$(VIEW_TIMER) scripts/views_flat.tcl $(call view_pass,mode_$*)
+
+views-gds:
+	@mkdir -p $(VIEW_CHECK)
+	klayout -b -rd gds=$(GDS) -rd top=$(TOP) -rd die="$(VIEW_DIE)" -rd empty_pattern='fakeram.*' \
+		-r scripts/views_gds.py $(call view_pass,gds)
+
+# A copy of the abstract without its M8 obstruction, which the check must refuse.
+views-check-fails: $(VIEWS)/$(TOP).lef
+	@mkdir -p $(VIEW_CHECK)
+	awk '/^    LAYER / { skip = ($$2 == "M8") } /^  END$$/ { skip = 0 } !skip { print }' $< > $(VIEW_CHECK)/no_m8.lef
+	! grep -q 'LAYER M8' $(VIEW_CHECK)/no_m8.lef
+	! ( $(call view_abstract,$(VIEW_CHECK)/no_m8.lef) $(call view_pass,abstract_fails) )
+	grep -q '^FAIL.*M8' $(VIEW_CHECK)/abstract_fails.log
 
 # PICTURE
 picture: $(BUILD)/$(TOP).png
