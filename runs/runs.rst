@@ -343,3 +343,24 @@ around it.
      - 0
      - 68,499
      - Clock trunk on M6 and M7
+   * - t15
+     - working tree of b3a7e86
+     - routed repair (scan clock route from the south edge); sign-off setup -2.5
+     - +21.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 68,517
+     - Flow and sign-off timing
+   * - t16
+     - working tree of b3a7e86, flow as f3cc0bd
+     - routed repair (t15 with the tables read as they are, no port margins); sign-off
+       setup +7.6
+     - +6.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Flow and sign-off timing
