@@ -224,8 +224,7 @@ check-floorplan: $(BUILD)/place.odb
 
 # The same check on a copy of the placement with one macro turned the wrong way, which must fail.
 check-floorplan-fails: $(BUILD)/place.odb
-	sed -e '0,/\(fakeram_256x128 + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/s//\1 N ;/' \
-		$(BUILD)/place.def > $(BUILD)/place_bad.def
+	sed -f tests/cases/macro_turned.sed $(BUILD)/place.def > $(BUILD)/place_bad.def
 	! FLOORPLAN_DEF=$(BUILD)/place_bad.def SCAN_CHAINS=$(BUILD)/scan_chains.txt \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -275,9 +274,8 @@ clock-trunk: $(BUILD)/final.def
 # whose second trunk net has its M6 wires on M4. Each must fail.
 clock-trunk-fails: $(BUILD)/final.def
 	@mkdir -p $(OWN)
-	sed -e '/^    - clock_trunk/,/^    ;/s/+ LAYER M6 WIDTH [0-9]*/+ LAYER M6 WIDTH 32/' $< > $(OWN)/trunk_narrow.def
-	net=$$(sed -n 2p $(BUILD)/clock_trunk.txt); test -n "$$net"; \
-		sed -e "/^    - $$net /,/;$$/s/ M6 / M4 /" $< > $(OWN)/trunk_low.def
+	sed -f tests/cases/trunk_narrow.sed $< > $(OWN)/trunk_narrow.def
+	bash tests/cases/trunk_low.sh $< $(BUILD)/clock_trunk.txt > $(OWN)/trunk_low.def
 	python3 scripts/clock_trunk.py $(OWN)/trunk_narrow.def $(BUILD)/clock_trunk.txt $(call own_fail,clock_trunk_narrow)
 	python3 scripts/clock_trunk.py $(OWN)/trunk_low.def $(BUILD)/clock_trunk.txt $(call own_fail,clock_trunk_low)
 
@@ -289,7 +287,7 @@ vt-share: $(BUILD)/final.def
 # A copy of the final layout with every RVT cell turned SLVT.
 vt-share-fails: $(BUILD)/final.def
 	@mkdir -p $(OWN)
-	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(OWN)/vt_bad.def
+	sed -f tests/cases/all_slvt.sed $< > $(OWN)/vt_bad.def
 	VT_DEF=$(OWN)/vt_bad.def $(CHECK) scripts/vt_share.tcl $(call own_fail,vt_share_fails)
 
 # Aspect and utilization at the floorplan, and the final layout on the same die.
@@ -301,7 +299,7 @@ outline: $(BUILD)/floorplan.odb $(BUILD)/final.def
 # The final die made 20 um wider than the floorplan's (only its header is needed).
 outline-fails: $(BUILD)/floorplan.odb $(BUILD)/final.def
 	@mkdir -p $(OWN)
-	awk '/^DIEAREA/ { $$7 = $$7 + 20000 } { print } /^DIEAREA/ { exit }' $(BUILD)/final.def > $(OWN)/outline_bad.def
+	awk -f tests/cases/wide_die.awk $(BUILD)/final.def | sed '/^DIEAREA/q' > $(OWN)/outline_bad.def
 	OUTLINE_DEF=$(BUILD)/floorplan.def OUTLINE_STAGE=floorplan OUTLINE_FINAL_DEF=$(OWN)/outline_bad.def \
 		$(CHECK) scripts/outline.tcl $(call own_fail,outline_fails)
 
@@ -313,8 +311,7 @@ collar-depth: $(BUILD)/final.def
 # A copy of the final layout with every buffer and delay cell turned into an AND gate.
 collar-depth-fails: $(BUILD)/final.def
 	@mkdir -p $(OWN)
-	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/ \(HB[1-4]xp67\|BUFx[0-9a-z]*\)_ASAP7_75t_\([LRS]*\) / AND2x2_ASAP7_75t_\2 /' \
-		$< > $(OWN)/collar_bad.def
+	sed -f tests/cases/buffers_to_and.sed $< > $(OWN)/collar_bad.def
 	COLLAR_DEF=$(OWN)/collar_bad.def $(CHECK) scripts/collar_depth.tcl $(call own_fail,collar_depth_fails)
 
 # The chain list against the connections of the final layout.
@@ -325,7 +322,7 @@ chains: $(BUILD)/final.def
 # The chain list with the first two flops of chain 0 swapped.
 chains-fails: $(BUILD)/final.def
 	@mkdir -p $(OWN)
-	sed -e '2{h;d}' -e '3G' $(BUILD)/scan_chains.txt > $(OWN)/scan_chains_bad.txt
+	sed -f tests/cases/chain_swap.sed $(BUILD)/scan_chains.txt > $(OWN)/scan_chains_bad.txt
 	CHAIN_DEF=$< SCAN_CHAINS=$(OWN)/scan_chains_bad.txt $(CHECK) scripts/chains.tcl $(call own_fail,chains_fails)
 
 # Static drop per rail for each BIST group and with every memory active.
@@ -335,8 +332,7 @@ ir-bist: $(BUILD)/final.def $(OWN)/final.spef
 
 # One feed point per rail, in the southwest corner, instead of the bump grid.
 ir-bist-fails: $(BUILD)/final.def $(OWN)/final.spef
-	printf '[power.sources]\nVDD = [\n    ["M9", 11.160, 14.000],\n]\nVSS = [\n    ["M9", 23.160, 34.000],\n]\n' > $(OWN)/one_bump.toml
-	IR_DEF=$(BUILD)/final.def IR_SPEF=$(OWN)/final.spef IR_SOURCES=$(OWN)/one_bump.toml IR_OUT=$(OWN)/ir_bad \
+	IR_DEF=$(BUILD)/final.def IR_SPEF=$(OWN)/final.spef IR_SOURCES=tests/cases/one_bump.toml IR_OUT=$(OWN)/ir_bad \
 		$(CHECK) scripts/ir_bist.tcl $(call own_fail,ir_bist_fails)
 
 # SCAN AND NETLIST SIMULATION
@@ -425,7 +421,7 @@ BIST_PLAN := $(BUILD)/bist_plan
 
 bench-bist-plan-fails: $(BUILD)/kit_cells.v $(RTL_LIST)
 	mkdir -p $(BIST_PLAN)
-	sed 's/(bus_group == w)/((bus_group == w) || (w == 1))/' rtl/nat_bist_strip.v > $(BIST_PLAN)/nat_bist_strip.v
+	patch -s -o $(BIST_PLAN)/nat_bist_strip.v rtl/nat_bist_strip.v tests/cases/bist_plan_overlap.patch
 	grep -q '(w == 1)' $(BIST_PLAN)/nat_bist_strip.v
 	printf '%s\n' $(SRAM_MODELS) $(BUILD)/kit_cells.v \
 		$(patsubst rtl/nat_bist_strip.v,$(BIST_PLAN)/nat_bist_strip.v,$(RTL_FILES)) \

@@ -95,6 +95,130 @@ scheme = "qualified"
 from = ["u_regs.u_slave.request_write*", "u_regs.u_slave.request_addr*", "u_regs.u_slave.request_wdata*", "u_regs.u_core.response_*"]
 reason = "command and response words held stable until the partner has seen the synchronized toggle"
 
+# FAULTS
+# Bad inputs of the own checks and design review hazards, slowest first, since they run
+# side by side. A damaged file keeps the built one's time, so that make takes it as built, and
+# a copy needs the stage databases that the check's make rule depends on.
+
+# The sources table is the last of this file, so the one-bump table replaces it.
+[[fault]]
+name = "ir_bist_one_bump"
+build = "sed -i '/^\\[power\\.sources\\]/,$d' signoff/arnstadt_nat.toml && cat tests/cases/one_bump.toml >> signoff/arnstadt_nat.toml"
+command = "make ir-bist"
+says = "FAIL ir_bist:"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def", "build/flow/own/final.spef"]
+release = true
+
+[[fault]]
+name = "clock_tree_slow_buffers"
+build = "sed -f tests/cases/slow_clock_buffers.sed build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
+command = "make clock-tree"
+says = "FAIL clock_tree func: insertion at most 380 ps and skew at most 60 ps"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def", "build/flow/own/final.spef"]
+release = true
+
+[[fault]]
+patch = "tests/cases/history_hidden.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/cases/window_claims_ignored.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/cases/bist_without_drain.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/cases/bist_plan_overlap.patch"
+fails = "bench"
+release = true
+
+# The bench's own plan check already fails the clean run here, so -k goes on to the
+# runs with a planted fault, whose fail bits name the wrong macro.
+[[fault]]
+name = "netlist_bist_macros_traded"
+build = "python3 scripts/bad_netlist.py macros build/flow/final.v build/flow/final_bad.v && bash tests/cases/plant.sh build/flow/final.v build/flow/final_bad.v"
+command = "make -k netlist-bist"
+says = "NETLIST BIST FAIL: fail bits"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.v", "build/flow/kit_cells.v"]
+release = true
+
+[[fault]]
+name = "floorplan_macro_turned"
+build = "sed -f tests/cases/macro_turned.sed build/flow/place.def > build/flow/place_bad.def && bash tests/cases/plant.sh build/flow/place.def build/flow/place_bad.def"
+command = "make check-floorplan"
+says = "in the north row faces south (R0)"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/place.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "clock_trunk_narrow"
+build = "sed -f tests/cases/trunk_narrow.sed build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
+command = "make clock-trunk"
+says = "FAIL clock_trunk:"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def"]
+
+[[fault]]
+name = "clock_trunk_low"
+build = "bash tests/cases/trunk_low.sh build/flow/final.def build/flow/clock_trunk.txt > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
+command = "make clock-trunk"
+says = "FAIL clock_trunk:"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def"]
+
+[[fault]]
+name = "vt_share_all_slvt"
+build = "sed -f tests/cases/all_slvt.sed build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
+command = "make vt-share"
+says = "FAIL vt_share: SLVT"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def"]
+
+[[fault]]
+name = "outline_wide_die"
+build = "awk -f tests/cases/wide_die.awk build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
+command = "make outline"
+says = "FAIL outline:"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/floorplan.def", "build/flow/final.def"]
+
+[[fault]]
+name = "collar_depth_and_gates"
+build = "sed -f tests/cases/buffers_to_and.sed build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
+command = "make collar-depth"
+says = "FAIL collar_depth: worst"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def"]
+
+[[fault]]
+name = "chains_swapped"
+build = "sed -f tests/cases/chain_swap.sed build/flow/scan_chains.txt > build/flow/scan_chains_bad.txt && bash tests/cases/plant.sh build/flow/scan_chains.txt build/flow/scan_chains_bad.txt"
+command = "make chains"
+says = "FAIL chains:"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def", "build/flow/scan_chains.txt"]
+
+# The chain list is made from the clean netlist before the links are traded, so the
+# shift finds them.
+[[fault]]
+name = "scan_links_traded"
+build = "make build/flow/scan_chains.rpt && python3 scripts/bad_netlist.py links build/flow/final.v build/flow/final_bad.v build/flow/scan_chains.rpt && bash tests/cases/plant.sh build/flow/final.v build/flow/final_bad.v"
+command = "make scan-check"
+says = "SCAN SHIFT FAIL: 2 of 16 chains"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.v", "build/flow/kit_cells.v", "build/flow/scan_chains.txt", "build/flow/scan_chains.rpt"]
+
+# The netlist is newer than the chain list here, so the chain list is made again and refuses it.
+[[fault]]
+name = "scan_ends_on_synchronizer"
+build = "make build/flow/scan_chains.rpt && python3 scripts/bad_netlist.py ends build/flow/final.v build/flow/final_bad.v build/flow/scan_chains.rpt && bash tests/cases/plant.sh build/flow/final.v build/flow/final_bad.v && touch build/flow/final.v"
+command = "make scan-check"
+says = "ends on a synchronizer's first stage"
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.v", "build/flow/kit_cells.v", "build/flow/scan_chains.txt", "build/flow/scan_chains.rpt"]
+
+[[fault]]
+patch = "tests/cases/out_valid_no_reset.patch"
+command = "make reset-check"
+says = "RESET CHECK FAIL:"
+needs = ["build/flow/kit_cells.v"]
+
 # POWER
 # Feed points stand for the bump grid above the block: one bump per rail every 40 um, each
 # on the M9 straps under its pad.

@@ -1,0 +1,1 @@
+/^COMPONENTS/,/^END COMPONENTS/s/ \(HB[1-4]xp67\|BUFx[0-9a-z]*\)_ASAP7_75t_\([LRS]*\) / AND2x2_ASAP7_75t_\2 /
