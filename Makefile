@@ -184,11 +184,12 @@ picture: $(BUILD)/$(TOP).png
 $(BUILD)/$(TOP).png: $(BUILD)/finish.hash | $(BUILD)/final.def
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_FILE=$@ openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-# The routed clock trunk alone, by layer, over the die and the macros.
+# The routed clock trunk and the scan clock's route, by layer, over the die and the macros.
 picture-trunk: $(BUILD)/clock_trunk.svg
 
 $(BUILD)/clock_trunk.svg: $(BUILD)/finish.hash scripts/trunk_picture.py | $(BUILD)/final.def
-	python3 scripts/trunk_picture.py $(BUILD)/final.def $(BUILD)/clock_trunk.txt $@ \
+	cat $(BUILD)/clock_trunk.txt $(BUILD)/scan_clock_route.txt > $(BUILD)/clock_routes.txt
+	python3 scripts/trunk_picture.py $(BUILD)/final.def $(BUILD)/clock_routes.txt $@ \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # MODELS

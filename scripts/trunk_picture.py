@@ -1,7 +1,7 @@
-"""Draws the routed clock trunk as an SVG: die, macros, and the trunk's wires by layer.
+"""Draws routed clock nets as an SVG: die, macros, and the nets' wires by layer.
 
-Reads the final DEF, the trunk's net list that the clock tree stage writes, and the macros'
-LEF files for their sizes. Wires on M6 and M7 are drawn thick, those below M6 thin.
+Reads the final DEF, a list of nets (the core clock's trunk and the scan clock's route, as
+the clock tree stage writes them), and the macros' LEF files for their sizes. Wires on M6 and M7 are drawn thick, those below M6 thin.
 
 usage: python3 scripts/trunk_picture.py FINAL_DEF TRUNK_NETS OUT_SVG MACRO_LEF...
 """
