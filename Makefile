@@ -326,7 +326,7 @@ chains-fails: $(BUILD)/final.def
 	sed -f tests/cases/chain_swap.sed $(BUILD)/scan_chains.txt > $(OWN)/scan_chains_bad.txt
 	CHAIN_DEF=$< SCAN_CHAINS=$(OWN)/scan_chains_bad.txt $(CHECK) scripts/chains.tcl $(call own_fail,chains_fails)
 
-# Static drop per rail for each BIST group and with every memory active.
+# Static drop per rail for each BIST group, with every memory active and in scan shift.
 ir-bist: $(BUILD)/final.def $(OWN)/final.spef
 	IR_DEF=$(BUILD)/final.def IR_SPEF=$(OWN)/final.spef IR_SOURCES=$(CONFIG) IR_OUT=$(OWN)/ir \
 		$(CHECK) scripts/ir_bist.tcl $(call own_pass,ir_bist)

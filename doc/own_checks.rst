@@ -42,7 +42,8 @@ target that runs it on a bad input and must fail.
        ``scan_in`` to its ``scan_out``
      - two flops of chain 0 swapped in the list
    * - ``ir-bist``
-     - static drop at most 3 % per rail for each BIST group and with every memory active
+     - static drop at most 3 % per rail for each BIST group, with every memory active,
+       and in scan shift with every memory disabled
      - one feed point per rail
    * - ``scan-check``
      - a sequence shifted through all 16 chains of the final netlist appears at each
@@ -84,9 +85,11 @@ Measurement
 - The drop is solved at the typical corner and its nominal 0.7 V, fed at the bump points
   of the sign-off configuration. Each active memory draws 3.0 mW (context) or 2.5 mW
   (park) and an idle one nothing. The logic draws its vectorless power at the typical
-  corner under the functional constraints and the extracted parasitics, with 0.1
-  transitions a cycle on the inputs. It is the same in every case, which overstates the
-  logic in BIST. M8 and M9 get 0.4 ohm a square, the value the sign-off uses, since the
-  platform gives them none.
+  corner with the extracted parasitics and 0.1 transitions a cycle on the inputs. It
+  takes the functional constraints in every BIST group and with every memory active,
+  which overstates the logic in BIST. In scan shift it takes the shift constraints
+  (``scan_clk`` at 10 ns on both trees), and every memory is idle, since the chip
+  enables are held low while ``scan_en`` is high. M8 and M9 get 0.4 ohm a square, the
+  value the sign-off uses, since the platform gives them none.
 - The simulations are zero-delay, with the kit's cell models. They check wiring, the
   clock muxes and the reset bypass, not timing.

@@ -67,14 +67,19 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
 
 # LOGIC POWER
 # Vectorless: 0.1 transitions a clock cycle on the inputs, propagated through the logic,
-# with the functional constraints at the typical corner.
-set_power_activity -input -activity 0.1
-with_output_to_variable power_report {report_power -digits 4}
-if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_report -> internal switching leakage total_power]
-    || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> liberty_macro_power]} {
-    puts "FAIL ir_bist: no totals in the power report"
-    exit 1
+# at the typical corner. The functional constraints serve every case but scan shift.
+proc timer_power {} {
+    set_power_activity -input -activity 0.1
+    with_output_to_variable power_report {report_power -digits 4}
+    if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_report -> internal switching leakage total_power]
+        || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> liberty_macro_power]} {
+        puts "FAIL ir_bist: no totals in the power report"
+        exit 1
+    }
+    return [list $total_power $liberty_macro_power]
 }
+
+lassign [timer_power] total_power liberty_macro_power
 set logic_power [expr {$total_power - $liberty_macro_power}]
 puts [format "logic power %.2f mW, the timer's total of %.2f mW less %.2f mW that the memories' Liberty gives them" \
     [expr {$logic_power * 1e3}] [expr {$total_power * 1e3}] [expr {$liberty_macro_power * 1e3}]]
@@ -103,19 +108,11 @@ if {[llength $macros] != 34} {
     exit 1
 }
 
-# DROP PER CASE
-set failures 0
-foreach case {group0 group1 group2 group3 func} {
-    set active 0
-    set memory_power 0.0
-    foreach macro $macros {
-        lassign $macro inst master group liberty_power
-        set on [expr {$case eq "func" || $case eq "group$group"}]
-        set power [expr {$on ? [dict get $macro_power $master] : 0.0}]
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power - $liberty_power}]
-        incr active $on
-        set memory_power [expr {$memory_power + $power}]
-    }
+# DROP PER RAIL
+# Solves both rails of one case and returns how many are over the limit.
+proc solve_rails {case active memory_power} {
+    global out supply limit logic_power
+    set failures 0
     foreach net {VDD VSS} {
         set voltages $out/${case}_$net.csv
         tee -variable report -quiet [list analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $voltages]
@@ -150,10 +147,51 @@ foreach case {group0 group1 group2 group3 func} {
             incr failures
         }
     }
+    return $failures
 }
+
+# DROP PER CASE
+set failures 0
+foreach case {group0 group1 group2 group3 func} {
+    set active 0
+    set memory_power 0.0
+    foreach macro $macros {
+        lassign $macro inst master group liberty_power
+        set on [expr {$case eq "func" || $case eq "group$group"}]
+        set power [expr {$on ? [dict get $macro_power $master] : 0.0}]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power - $liberty_power}]
+        incr active $on
+        set memory_power [expr {$memory_power + $power}]
+    }
+    incr failures [solve_rails $case $active $memory_power]
+}
+
+# SCAN SHIFT
+# The shift scene takes the place of the functional one. It keeps the parasitics and the
+# layer resistance, but the grid analysis holds its supplies per scene, so they are set again.
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift -mode shift -liberty [concat [corner_libs TT] $macro_libs]
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+lassign [timer_power] total_power liberty_macro_power
+set logic_power [expr {$total_power - $liberty_macro_power}]
+puts [format "shift logic power %.2f mW, the timer's total of %.2f mW less %.2f mW that the memories' Liberty gives them" \
+    [expr {$logic_power * 1e3}] [expr {$total_power * 1e3}] [expr {$liberty_macro_power * 1e3}]]
+
+# The chip enables are held low while scan_en is high, so each memory is set to draw
+# nothing, against what its Liberty gives it at the scan clock.
+foreach macro $macros {
+    set name [[lindex $macro 0] getName]
+    set liberty_power [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 3]
+    set_pdnsim_inst_power -inst $name -power [expr {-$liberty_power}]
+}
+incr failures [solve_rails shift 0 0.0]
 
 if {$failures} {
     puts "FAIL ir_bist: $failures rails over $limit %"
     exit 1
 }
-puts "PASS ir_bist: every rail within $limit % in the four BIST groups and in functional mode"
+puts "PASS ir_bist: every rail within $limit % in the four BIST groups, in functional mode and in scan shift"
