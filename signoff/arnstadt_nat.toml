@@ -1,5 +1,8 @@
 include = "signoff/arnstadt_nat.limits.toml"
 design = "design.json"
+# The timing audit of shift mode at SS took 55 minutes in run k9, against a time-out of 60
+# minutes at the default patience of 3, and had not finished after 60 minutes in run k10.
+patience = 6
 
 [vars]
 layout = "final"                   # -D layout=place judges an earlier stage's DEF
