@@ -246,35 +246,35 @@ we hold ``shift`` to the same limit.
      - 243.9 mW
      - 1.49 %
      - 0.86 %
-     - t16
+     - k10
    * - ``bist``, group 0
      - 9
      - 26.5 mW
      - 169.4 mW
      - 1.45 %
      - 0.86 %
-     - t16
+     - k10
    * - ``bist``, group 1
      - 9
      - 26.5 mW
      - 169.4 mW
      - 1.43 %
      - 0.86 %
-     - t16
+     - k10
    * - ``bist``, group 2
      - 8
      - 24.0 mW
      - 166.9 mW
      - 1.45 %
      - 0.86 %
-     - t16
+     - k10
    * - ``bist``, group 3
      - 8
      - 24.0 mW
      - 166.9 mW
      - 1.44 %
      - 0.86 %
-     - t16
+     - k10
    * - ``shift``
      - 0
      - 0 mW
@@ -284,6 +284,7 @@ we hold ``shift`` to the same limit.
      - t16
 
 The logic draws 142.9 mW under the functional constraints and 10.0 mW in
-``shift``. It sets the worst drop, near the same cells in every case, so a
+``shift``. Run t16 has the same layout as k10, whose own scripts ran before the
+``shift`` case was added. The logic sets the worst drop, near the same cells in every case, so a
 BIST group lies within 0.06 % of ``func``. The macros have abstract views
 with a typical corner only, so these figures are estimates.

@@ -41,7 +41,9 @@ First review
        (entries written in the previous cycle included), the landed-write
        history, then the digest. Free ways are derived from the same view.
      - Bench run ``hazards`` (fragments of one datagram in adjacent beats
-       and both lanes). ``nat_pipeline``.
+       and both lanes). ``nat_pipeline``. The sign-off's faults check plants
+       a lookup that ignores the landed-write history, which the bench
+       catches (release runs).
    * - R2
      - The pool table was read at S1, but a later fragment learns its pool
        index only at S6, so it left with the address of pool entry 0.
@@ -84,7 +86,10 @@ First review
      - Bench runs ``out_of_order`` (long datagrams of one bank, first
        fragments last) and ``hazards`` (full rows rewritten while the
        window is full). ``nat_pipeline`` with a full window (liveness),
-       which checks the plan's arbitration rather than the RTL's.
+       which checks the plan's arbitration rather than the RTL's. The
+       sign-off's faults check plants input room that ignores the window
+       claims, which only the ``hazards`` runs catch, not the
+       long-datagram case of ``out_of_order`` (release runs).
    * - R6
      - The scrubber outranked the init sweep and always held one bank, so
        ``in_ready`` never rose after a reset or a BIST run.
@@ -106,7 +111,9 @@ First review
      - BIST first drains the pipeline and releases every pending list as
        ``DROP_FLUSH``, and runs once the park free list is full.
      - Bench run ``bist``, started with fragments parked, checking that
-       every accepted descriptor leaves exactly once. ``nat_messages``.
+       every accepted descriptor leaves exactly once. ``nat_messages``. The
+       sign-off's faults check plants a BIST start without the drain, which
+       the bench catches (release runs).
    * - R9
      - SRAM inputs failed hold at FF. A register and one AO22 collar cell
        arrive about 52 ps after the clock, against 55 ps of SRAM hold plus
@@ -154,7 +161,8 @@ First review
      - ``LANES`` stays 2, and only two lanes are implemented. One lane
        would not have come nearer the 82,000-cell estimate
        (Arnstadt-NAT specification, section Size).
-     - First synthesis, 97,748 cells at ``LANES`` = 2.
+     - First synthesis, 97,748 cells at ``LANES`` = 2. Elaboration stops
+       with a message at any other value (``make lanes-check``).
 
 Second review
 -------------

@@ -18,10 +18,14 @@ Ports and edges
      - edge
      - clock
      - budget outside the block
-   * - ``core_clk``, ``scan_clk``
-     - north edge, northwest corner
+   * - ``core_clk``
+     - north edge, northwest corner, M7
      - 
-     - from the pipe's clock tap and the tester
+     - from the pipe's clock tap
+   * - ``scan_clk``
+     - south edge, west end of the scan pins, M7
+     - 
+     - from the tester
    * - ``in_valid``, ``in_data[511:0]``, ``in_ready``
      - west, centred on the middle band
      - ``core_clk``
@@ -50,8 +54,9 @@ Ports and edges
 A budget is the time that the chip may use outside the block, counted
 from the mean clock arrival at the block's registers. The block's timing
 assumes that every input is driven by a BUFx4_ASAP7_75t_L and that every
-output drives 10 fF. Signal pins use M4 to M7, and the ``core_clk`` pin is on
-M7 at the north edge next to the northwest corner. The supply pins are the
+output drives 10 fF. Signal pins use M4 to M7. The ``core_clk`` pin is on
+M7 at the north edge next to the northwest corner, and the ``scan_clk`` pin
+on M7 at the south edge, 42.5 um west of its middle. The supply pins are the
 M9 straps, and M8 and M9 over the block belong to its grid. Inside the
 block the grid also has narrow M7 straps under the M9 straps.
 
@@ -87,13 +92,45 @@ Clocks
      - scan shift, on both trees while ``test_mode`` is high
 
 The three clocks are asynchronous to each other, and every crossing
-between them is synchronized inside the block. Inside the block the core
-clock has an insertion delay of at most 380 ps and a skew of at most 60 ps
-over the registers at every corner, so the neighbouring stages can balance
-against it. The insertion delay is not yet met: the tree of run k4 has 446 ps
-at SS, 328 ps at TT and 261 ps at FF, with 19 to 24 ps of register skew. The
-SRAM clock pins are clocked about 40 ps (SS) ahead of the registers on
-purpose. ``ts_now`` must be synchronous to ``core_clk``.
+between them is synchronized inside the block. ``ts_now`` must be
+synchronous to ``core_clk``.
+
+Inside the block the core clock has an insertion delay of at most 380 ps
+and a skew of at most 60 ps over the registers at every corner, so the
+neighbouring stages can balance against it. The figures of run k10,
+from the core clock pin to every clock pin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, latest sink
+     - mean register arrival
+     - register skew
+     - memories ahead of the register mean
+   * - SS
+     - 379.7 ps
+     - 365.8 ps
+     - 23.5 ps
+     - 24.0 to 41.7, mean 32.4 ps
+   * - TT
+     - 292.3 ps
+     - 281.1 ps
+     - 20.1 ps
+     - 18.3 to 29.7, mean 24.1 ps
+   * - FF
+     - 244.7 ps
+     - 234.1 ps
+     - 20.9 ps
+     - 14.5 to 25.5, mean 19.5 ps
+
+They hold in ``func`` and ``bist``, which share the tree. The SRAM clock
+pins are clocked ahead of the registers on purpose, for hold at the
+memory inputs. Port budgets count from the mean register arrival. In
+``shift``, ``scan_clk`` takes 132.9 ps at SS (89.6 ps at FF) from its
+south pin to the clock muxes, against 72.1 ps from ``core_clk`` to the
+core clock mux, so the scan clock's insertion is 445.7 ps at SS. Nothing
+outside the block needs to balance against it.
 
 Resets
 ------
@@ -122,6 +159,26 @@ falls ends with ``apb_pslverr``. One that starts while the core is in
 reset waits 4 ``apb_clk`` cycles and ends with ``apb_pslverr`` if the core
 is still in reset then.
 
+Supply and power
+----------------
+
+The block's supply pins are its M9 straps, 1.6 um wide every 8 um and
+alternating between VDD and VSS. M8 and M9 over the block belong to its
+grid. Our IR analysis and the sign-off's assume the chip's bump grid over
+the block: per rail one bump every 40 um in x and y, the VSS bumps a
+quarter pitch east and half a pitch north of the VDD bumps, each a 16 um
+pad over two straps of its rail and fed at three points per strap, 6 um
+apart (378 points per rail). ``scripts/bump_sources.py`` writes these points
+from the final DEF. A bump plan with a wider pitch or smaller pads needs
+the analysis again.
+
+The sign-off's power check puts the block at 320.8 mW at TT in ``func``, on the
+activity of the bench's sustained workload with every memory at the power that the
+specification gives it (run k10). Our IR analysis uses vectorless logic power at TT,
+which gives 243.9 mW with all 34 memories active, 166.9 to 169.4 mW for one BIST group
+(the logic under the functional constraints, which overstates it), and 10.0 mW in scan
+shift with the memories idle (run t16, whose layout k10 repeats).
+
 Memory BIST
 -----------
 
@@ -131,46 +188,53 @@ run over APB:
 1. Write 1 to ``BIST_START``. The block lowers ``in_ready``, lets the
    accepted beats leave, and releases every parked fragment as
    ``DROP_FLUSH``. Keep ``out_ready`` high so that the drain ends.
-2. Poll ``STATUS`` until bit 2 (done) is set. A run takes about 10,550 to
-   10,610 core cycles (about 7.2 us), and ``BIST_CYCLES`` gives the exact
-   count.
+2. Poll ``STATUS`` until bit 2 (done) is set. A run takes 10,511 core
+   cycles plus the drain (10,608 in the bench run ``bist``, about 7.2 us),
+   and ``BIST_CYCLES`` gives the exact count.
 3. Read bit 3 of ``STATUS`` (pass), and ``BIST_FAIL_LO`` and
    ``BIST_FAIL_HI`` for the failing macros.
+
+The Arnstadt-NAT BIST group plan gives the groups, the cycle count, the
+fail bits and the procedure in full.
 
 Every context is gone after a run, so translations of fragments in
 progress are lost. The pool table and the registers are kept. The block
 accepts traffic again when ``in_ready`` rises. BIST is timed in its own
-mode (``bist``), and its IR drop is judged for each group on its own. In run t1
-our analysis gave at most 1.24 % on VDD and 0.89 % on VSS for any group, within the 3 %
-limit.
+mode (``bist``), and its IR drop is judged for each group on its own. In
+run k10 our analysis gave at most 1.45 % on VDD and
+0.86 % on VSS for any group, within the 3 % limit.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - macros
-     - VDD drop (run t1)
-     - VSS drop (run t1)
+     - VDD drop (k10)
+     - VSS drop (k10)
    * - 0
      - way 0 of every bank, park macro 0
-     - 1.24 %
-     - 0.89 %
+     - 1.45 %
+     - 0.86 %
    * - 1
      - way 1 of every bank, park macro 1
-     - 1.22 %
-     - 0.89 %
+     - 1.43 %
+     - 0.86 %
    * - 2
      - way 2 of every bank
-     - 1.24 %
-     - 0.89 %
+     - 1.45 %
+     - 0.86 %
    * - 3
      - way 3 of every bank
-     - 1.23 %
-     - 0.89 %
+     - 1.44 %
+     - 0.86 %
    * - functional
      - all 34
-     - 1.28 %
-     - 0.89 %
+     - 1.49 %
+     - 0.86 %
+   * - scan shift (run t16)
+     - none active
+     - 0.10 %
+     - 0.06 %
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +257,7 @@ trees and the reset synchronizers are bypassed. With ``scan_en`` high the
 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, and the SRAM chip
 enables are held low, so the memories keep their contents and draw no
 access power. The chains are balanced within 10% (1,755 and 1,756 flops in
-run k4). ``make scan-chains`` writes the chain list, with the order and
+run k10). ``make scan-chains`` writes the chain list, with the order and
 polarity of the flops in each chain, as the Arnstadt-NAT scan chain list
 describes. Chain 15 begins with the APB flops and a lockup latch.
 ``test_mode`` and ``scan_en`` must be tied low in functional use.
@@ -216,7 +280,8 @@ Hand-off views
 --------------
 
 The repository builds the following views from its own checkout with
-``make views`` (into ``build/flow/views``) and ``make gds``:
+``make views`` (into ``build/flow/views``) and ``make gds``, and
+``make views-check`` reads each of them back:
 
 .. list-table::
    :header-rows: 1
@@ -224,23 +289,46 @@ The repository builds the following views from its own checkout with
    * - view
      - content
    * - GDS
-     - routed block, macros merged
+     - routed block with the standard cells merged. The memories have no
+       layout in the kit and stay empty cells.
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M9 supply pins
+     - abstract of the die's size, with the signal pins on their edges and
+       layers, obstructions over the whole block on M1 to M9, and the M9
+       straps as the VDD and VSS pins
    * - Liberty
-     - timing model of the block at SS, TT and FF, each written in a session of its
-       own and without port drivers
+     - timing model of the block in ``func`` at SS, TT and FF, each written
+       in a session of its own and without port drivers
    * - netlist
-     - Verilog after scan insertion and routing
+     - Verilog after scan insertion and routing, with fill, decap and tap
+       cells
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block at each corner
    * - SDC
      - constraints for each mode (``func``, ``bist``, ``shift``)
    * - scan chain list
-     - the 16 chains in shift order
+     - the 16 chains in shift order (Arnstadt-NAT scan chain list)
    * - BIST group plan
-     - the four groups with the IR drop of each mode
+     - the groups with the IR drop of each mode (Memory BIST above)
 
-Timing and IR figures that rest on the abstract SRAM views are estimates.
+The SDC files take their port budgets from the mean register arrival with
+the ``at_mean_arrival`` procedure of the sign-off command's SDC library,
+which they source from its installation. A chip flow without that
+command must put the reference in by other means, or time the block
+through its Liberty models, whose arcs already count from the block's
+clock pin.
+
+Limits of the figures
+---------------------
+
+- The memories have typical timing views only. Every path into or out of
+  a memory is timed on them with twice the usual derate, so its slack is
+  an estimate.
+- The sign-off's DRC ran the kit's deck on the windows of the die that the
+  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in run k10), not on the whole die.
+- Its LVS traces the metal to the cells' pins. The kit has no device-level
+  deck for ASAP7.
+- IR figures are static, at the typical corner, with the bump plan above
+  and the memory power of the specification.
+
 The README states whether the block is signed off and lists every figure
 that is still open.

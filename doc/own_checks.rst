@@ -58,6 +58,43 @@ target that runs it on a bad input and must fail.
        is unknown
      - the core reset left out at power-up
 
+Results of run k10
+------------------
+
+``make signoff`` on a clean clone of commit d1a4066 ran every check after the sign-off
+command, on the final layout of that run. All passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``clock-tree``
+     - insertion 379.7, 292.3 and 244.7 ps at SS, TT and FF in ``func`` and ``bist``;
+       register skew 23.5, 20.1 and 20.9 ps; ``shift`` 445.7 ps at SS, 132.9 ps of it
+       from ``scan_clk`` to the core clock mux
+   * - ``clock-trunk``
+     - trunk 244.0 of 244.4 um on M6 and M7; scan clock route 352.4 of 354.1 um, with
+       0.3 to 0.5 um of jogs per net
+   * - ``vt-share``
+     - SLVT 17.5 %
+   * - ``outline``
+     - 62.99 % at 1.2501:1, final die equal to the floorplan's
+   * - ``collar-depth``
+     - one logic level at worst
+   * - ``chains``
+     - 16 chains of 1,755 and 1,756 flops, 0.06 % apart, traced as listed
+   * - ``ir-bist``
+     - 1.43 to 1.45 % on VDD and 0.86 % on VSS for each BIST group, 1.49 % and 0.86 %
+       with every memory active; the ``shift`` case came after this run and gave 0.10 %
+       and 0.06 % on run t16, whose layout k10 repeats
+   * - ``scan-check``
+     - all 16 chains shift in the final netlist
+   * - ``netlist-bist``
+     - passes clean, and each of the 34 planted faults is reported on its own fail bit
+   * - ``reset-check``
+     - passes for all three orders of release
+
 Measurement
 -----------
 

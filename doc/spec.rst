@@ -838,9 +838,11 @@ a descriptor that does not park.
        enabled and written only while its own group runs, in the order of
        March C-
 
-All ten runs pass. The worst latency is 13 cycles in ``workload``,
-``fragments``, ``out_of_order``, ``hazards`` and ``ageing``, so these
-runs reach the limit, and 10 in ``unfragmented``.
+The bench runs these ten tests as twelve runs (``hazards`` with two
+seeds, ``bist`` once more with a faulty macro), and all twelve pass in run
+k10. The worst latency is 13 cycles in ``workload``, ``out_of_order``,
+both ``hazards`` runs and ``ageing``, so these runs reach the limit, 12 in
+``fragments``, ``registers`` and ``bist``, and 10 in ``unfragmented``.
 
 One change of the release engine cannot be seen at any port, so no run
 can catch it. It gives release slot 1 the port of another staging entry.

@@ -364,3 +364,14 @@ around it.
      - 0
      - 68,508
      - Flow and sign-off timing
+   * - k10
+     - d1a4066 (RTL of 9a61539)
+     - make signoff: 24 checks pass, four without a verdict (the shift audit at SS timed
+       out); sign-off setup +7.6, hold +7.1
+     - +6.2 (flow, as t16)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Closure at the frozen outline, run k10
