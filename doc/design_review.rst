@@ -141,7 +141,8 @@ First review
        0.072 um spacing, since the deck forbids double width (M6.W.3,
        M7.W.3) and 0.160 um is the next legal width. The trunk check
        (``make clock-trunk``) and the insertion and skew script cover it:
-       377.5 ps at SS (t14), 2.5 ps under the limit.
+       377.5 ps at SS (t14), and 379.7 ps in run k10, 0.3 ps under the
+       limit.
    * - R11
      - The descriptor fields added up to 252 bits.
      - minor

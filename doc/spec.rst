@@ -422,8 +422,9 @@ Clocks, resets and test
      - 10 ns
      - both trees in scan shift
 
-The clocks are asynchronous to each other. ``core_clk`` and ``scan_clk``
-enter at the northwest corner. The root (both clock muxes and the root
+The clocks are asynchronous to each other. ``core_clk`` enters at the
+northwest corner and ``scan_clk`` on the south edge (section Floorplan).
+The root (both clock muxes and the root
 buffer) sits at the northwest corner of the middle band, and a balanced tree
 fans out from it to the four quadrants. Insertion delay is at most 380 ps
 over every sink, SRAM clock pins included, and skew at most 60 ps over the
@@ -431,15 +432,15 @@ registers, at every corner. The tree builder balances every branch to the
 deepest branch behind a clock gate. With LVT buffers that gave 464 ps at SS
 (run k5), and with SLVT buffers and muxes it gives 371 ps in every mode
 (run t4). The trunk from the root to the tree's first branch point runs on
-M6 and M7 (99.4 % of its 215 um, the rest pin access, run k9) at 0.160 um
+M6 and M7 (99.8 % of its 244 um, the rest pin access, run k10) at 0.160 um
 width and 0.072 um spacing. The plan's double width, 0.064 um, is not legal
 there: the technology's width table lists 0.032, 0.160, 0.288 um and up, and
 the kit's deck forbids even multiples of the minimum width on M6 and M7
 (rules M6.W.3 and M7.W.3), so the trunk takes the next legal width. It is
 routed first and alone, and the tree's other nets above the leaves also run
-on M6 and M7. Insertion is then 377.5 ps at SS (run t14, record "Clock trunk
-on M6 and M7"). The first branch point lies 32 um west of the middle of the
-core, where the tree builder balanced the sinks.
+on M6 and M7. Insertion is 379.7 ps at SS in run k10 (record "Closure at
+the frozen outline, run k10"), with the first branch point 7.5 um west of
+the middle of the core, where the tree builder balanced the sinks.
 
 The SRAMs need 50 ps of hold (55 ps with the double derate of their
 typical-only view), and a register with one collar cell arrives about 52 ps
