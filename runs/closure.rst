@@ -60,8 +60,11 @@ and started the four checks again on k10's layout (``signoff run --only
 clocks,sdc,constrained,exceptions -j 3``, its own output folder). It timed every mode and
 corner in 26 minutes and then ran the audits one at a time, the functional one at SS
 first. We stopped it 12 minutes into that audit, without a verdict, since the three audits
-at SS would have taken about three hours in turn. The four checks stand in
-``signoff/pending``.
+at SS would have taken about three hours in turn. A second rerun with twelve jobs ran the
+three audits at SS side by side from 06:32. After 47 minutes the shift audit had written
+12.5 MB of its table (18.9 MB in k9) and the functional ones 8.7 of 11.8 MB, growing by
+well under 0.1 MB a minute, and we stopped it too, without a verdict. The four checks
+stand in ``signoff/pending``.
 
 The goals check held the die to the outline goal (``die_area_um2`` 105,989.0 um2
 against at most 105,990). The mutants check caught 29 of 30 (96.7 %, and 20 of 20 in
