@@ -167,6 +167,20 @@ and these hold at least 185.1 of the trunk's 244.4 um and 117.8 of the scan cloc
 route's 354.1 um (our reading of the windows' cell layer against the routed wires). The
 19 windows over macros were not counted.
 
+CI trials
+---------
+
+``.ci/run`` on clean clones with an empty HOME, four threads, passed all 12 items of its
+gate on d1a4066 (ci-10) and on 36c7f40 (ci-11), in 17 minutes each, with the same flow
+figures as k10::
+
+    ci: setup slack passed (6.2 ps)
+    ci: hold slack passed (7.0 ps)
+    ci: slew and load limits passed (0 pins over)
+    ci: router DRC passed (0 markers)
+    ci: equivalence passed (done)
+    12 passed, 0 failed
+
 Not checked
 -----------
 

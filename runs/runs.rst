@@ -364,11 +364,33 @@ around it.
      - 0
      - 68,508
      - Flow and sign-off timing
+   * - ci-10
+     - d1a4066
+     - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
+       17 minutes
+     - +6.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Closure at the frozen outline, run k10
    * - k10
      - d1a4066 (RTL of 9a61539)
      - make signoff: 24 checks pass, four without a verdict (the shift audit at SS timed
        out); sign-off setup +7.6, hold +7.1
      - +6.2 (flow, as t16)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Closure at the frozen outline, run k10
+   * - ci-11
+     - 36c7f40
+     - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
+       17 minutes
+     - +6.2
      - 0
      - +7.0
      - 0
