@@ -171,7 +171,7 @@ CI trials
 ---------
 
 ``.ci/run`` on clean clones with an empty HOME, four threads, passed all 12 items of its
-gate on d1a4066 (ci-10) and on 36c7f40 (ci-11), in 17 minutes each, with the same flow
+gate on d1a4066 (ci-10, 17 minutes) and on 36c7f40 (ci-11, 12 minutes), with the same flow
 figures as k10::
 
     ci: setup slack passed (6.2 ps)
