@@ -367,7 +367,7 @@ around it.
    * - ci-10
      - d1a4066
      - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
-       12 minutes
+       17 minutes
      - +6.2
      - 0
      - +7.0
