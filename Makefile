@@ -212,7 +212,7 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 OWN_SIGNOFF_CHECKS := own-checks scan-check netlist-bist reset-check
 
-signoff: $(GDS) $(BUILD)/final.v
+signoff: $(GDS) $(BUILD)/final.v $(BUILD)/scan_chains.rpt
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_SIGNOFF_CHECKS) || status=1; \
@@ -356,7 +356,13 @@ $(BUILD)/kit_cells.v: $(KIT_MODELS)
 $(BUILD)/final.v: $(BUILD)/finish.odb
 
 # SCAN CHAIN LIST
+# The hand-off file is the chain list traced from the routed netlist. make scan-chains writes
+# it, and the sign-off's rebuilt check compares the committed file with the one just built.
+HANDOFF_CHAINS := handoff/scan_chains.rpt
+
 scan-chains: $(BUILD)/scan_chains.rpt
+	mkdir -p $(dir $(HANDOFF_CHAINS))
+	cp $< $(HANDOFF_CHAINS)
 
 $(BUILD)/scan_chains.rpt: $(BUILD)/final.v $(BUILD)/scan_chains.txt scripts/scan_chains.py
 	python3 scripts/scan_chains.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $@

@@ -17,7 +17,8 @@ half a shift cycle. The latch adds no stage to the chain and is not listed.
 Producing the list
 ------------------
 
-``make scan-chains`` writes ``scan_chains.rpt`` into the build folder. It
+``make scan-chains`` writes ``scan_chains.rpt`` into the build folder and
+copies it to ``handoff/scan_chains.rpt``, the committed hand-off file. It
 traces each chain in the final netlist, from its ``scan_in`` port through
 buffers and inverters to the SI pin of each scan flop and on from the QN
 pin, passing through the lockup latch, and writes the list only when all of the
@@ -30,10 +31,16 @@ following hold:
   reset synchronizer, ``meta`` of a two-flop synchronizer), whose output
   would otherwise reach a port.
 
+``make signoff`` builds the list, and the sign-off command's rebuilt check
+compares the committed hand-off file with it, so a release's list is the one
+traced from that release's netlist.
+
 Format
 ------
 
-Each chain starts with a header line, followed by one line for each flop in
+Two comment lines start the file: the first says that ``make scan-chains``
+(``scripts/scan_chains.py``) generated it from the routed netlist, the second
+names the fields. Each chain then starts with a header line, followed by one line for each flop in
 shift order, the flop next to ``scan_in`` first.
 
 .. list-table:: Header line (``chain 5 scan_in[5] scan_out[5] 1737 inverting``)

@@ -13,7 +13,7 @@ def read_chain_list(path):
             if line.startswith("chain "):
                 current = int(fields[1])
                 chains[current] = []
-            elif fields:
+            elif fields and not line.startswith("#"):
                 chains[current].append(fields[3])
     return chains
 

@@ -98,6 +98,13 @@ scheme = "qualified"
 from = ["u_regs.u_slave.request_write*", "u_regs.u_slave.request_addr*", "u_regs.u_slave.request_wdata*", "u_regs.u_core.response_*"]
 reason = "command and response words held stable until the partner has seen the synchronized toggle"
 
+# HAND-OFF FILES
+# The scan chain list is a hand-off file: make scan-chains traces it from the routed netlist
+# and writes the committed copy, which must equal the one that make signoff has just built.
+[[rebuilt]]
+committed = "handoff/scan_chains.rpt"
+built = "build/flow/scan_chains.rpt"
+
 # FAULTS
 # Bad inputs of the own checks and design review hazards, slowest first, since they run
 # side by side. A damaged file keeps the built one's time, so that make takes it as built, and
