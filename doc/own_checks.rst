@@ -58,11 +58,12 @@ target that runs it on a bad input and must fail.
        is unknown
      - the core reset left out at power-up
 
-Results of run k10
+Results of run k11
 ------------------
 
-``make signoff`` on a clean clone of commit d1a4066 ran every check after the sign-off
-command, on the final layout of that run. All passed.
+``make signoff`` with ``--release`` on a clean clone of commit 1d52b20 ran every check
+after the sign-off command, on the final layout of that run, which is run k10's byte for
+byte. All passed.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +87,7 @@ command, on the final layout of that run. All passed.
      - 16 chains of 1,755 and 1,756 flops, 0.06 % apart, traced as listed
    * - ``ir-bist``
      - 1.43 to 1.45 % on VDD and 0.86 % on VSS for each BIST group, 1.49 % and 0.86 %
-       with every memory active; the ``shift`` case came after this run and gave 0.10 %
-       and 0.06 % on run t16, whose layout k10 repeats
+       with every memory active; 0.10 % and 0.06 % in ``shift``
    * - ``scan-check``
      - all 16 chains shift in the final netlist
    * - ``netlist-bist``

@@ -182,6 +182,15 @@ a bounding box from (0, 0) to (363.474, 291.600) um, which equals the die. The m
 have no layout in the kit, so ``fakeram_256x128`` (32 instances) and ``fakeram7_64x256``
 (2 instances) are empty cells, and they are the only empty cells.
 
+Read again on the release layout
+--------------------------------
+
+At commit 1d52b20 we built the views again in a working build folder and read them back
+with ``make views-check`` (38 minutes on one thread, beside the release run's sign-off).
+The flow gave the same final DEF and netlist as run k10, byte for byte, and as the
+release run k11 on its clean clone. Every part passed again, and every figure in the
+tables above came out the same.
+
 The check's own failure
 -----------------------
 

@@ -397,3 +397,26 @@ around it.
      - 0
      - 68,508
      - Closure at the frozen outline, run k10
+   * - k11
+     - 1d52b20 (RTL of 9a61539)
+     - make signoff with --release: 29 checks pass, clocks, sdc, constrained and
+       exceptions among them; faults (16 of 17) and record (4 figures missing) fail;
+       sign-off setup +7.6, hold +7.1
+     - +6.2 (flow, as t16)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k11
+   * - ci-12
+     - 46085f2
+     - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
+       14 minutes
+     - +6.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k11
