@@ -397,6 +397,18 @@ around it.
      - 0
      - 68,508
      - Closure at the frozen outline, run k10
+   * - k11, first start
+     - 1d52b20 (RTL of 9a61539)
+     - make signoff with --release --record after the flow: the command refused at once
+       (a release compares the record and cannot write it); our scripts, which make
+       started next, were stopped, and k11 began again on an emptied build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release run k11
    * - k11
      - 1d52b20 (RTL of 9a61539)
      - make signoff with --release: 29 checks pass, clocks, sdc, constrained and
@@ -419,4 +431,16 @@ around it.
      - 0
      - 0
      - 68,508
+     - Release run k11
+   * - k11r
+     - 1d52b20 (RTL of 9a61539)
+     - sign-off command alone, clocks, sdc, constrained and exceptions with --record on
+       k11's layout: all four pass in 88 minutes; the four audit figures written to
+       runs/signoff.csv (f9af177)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - Release run k11
