@@ -109,14 +109,17 @@ built = "build/flow/scan_chains.rpt"
 # Bad inputs of the own checks and design review hazards, slowest first, since they run
 # side by side. A damaged file keeps the built one's time, so that make takes it as built, and
 # a copy needs the stage databases that the check's make rule depends on.
-# The copy's files need not keep their times, so a fault that reads our SPEF touches it last.
-# Otherwise make extracts it again. In run k11 that copy's SPEF ended after 7.1 of its 11.1
-# million lines and did not read back, while the fault copies shared the disk.
+# Our SPEF does not exist yet when a whole run plants the faults, since our scripts run
+# after the command. A fault that reads it extracts it first from the built DEF, then plants,
+# then touches the SPEF, so that make does not extract it again from the damaged DEF. In run
+# k11 the entry without the first step extracted the damaged DEF, and that SPEF ended after 7.1
+# of its 11.1 million lines and did not read back; in run k12 the entry with only the touch
+# found no SPEF to touch.
 
 # The sources table is the last of this file, so the one-bump table replaces it.
 [[fault]]
 name = "ir_bist_one_bump"
-build = "sed -i '/^\\[power\\.sources\\]/,$d' signoff/arnstadt_nat.toml && cat tests/cases/one_bump.toml >> signoff/arnstadt_nat.toml && touch build/flow/own/final.spef"
+build = "make build/flow/own/final.spef && sed -i '/^\\[power\\.sources\\]/,$d' signoff/arnstadt_nat.toml && cat tests/cases/one_bump.toml >> signoff/arnstadt_nat.toml && touch build/flow/own/final.spef"
 command = "make ir-bist"
 says = "FAIL ir_bist:"
 needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def", "build/flow/own/final.spef"]
@@ -124,7 +127,7 @@ release = true
 
 [[fault]]
 name = "clock_tree_slow_buffers"
-build = "sed -f tests/cases/slow_clock_buffers.sed build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def && touch build/flow/own/final.spef"
+build = "make build/flow/own/final.spef && sed -f tests/cases/slow_clock_buffers.sed build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def && touch build/flow/own/final.spef"
 command = "make clock-tree"
 says = "FAIL clock_tree func: insertion at most 380 ps and skew at most 60 ps"
 needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/final.def", "build/flow/own/final.spef"]
