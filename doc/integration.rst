@@ -97,7 +97,7 @@ synchronous to ``core_clk``.
 
 Inside the block the core clock has an insertion delay of at most 380 ps
 and a skew of at most 60 ps over the registers at every corner, so the
-neighbouring stages can balance against it. The figures of run k11,
+neighbouring stages can balance against it. The figures of run k12,
 from the core clock pin to every clock pin, are:
 
 .. list-table::
@@ -174,10 +174,10 @@ the analysis again.
 
 The sign-off's power check puts the block at 320.8 mW at TT in ``func``, on the
 activity of the bench's sustained workload with every memory at the power that the
-specification gives it (run k11). Our IR analysis uses vectorless logic power at TT,
+specification gives it (run k12). Our IR analysis uses vectorless logic power at TT,
 which gives 243.9 mW with all 34 memories active, 166.9 to 169.4 mW for one BIST group
 (the logic under the functional constraints, which overstates it), and 10.0 mW in scan
-shift with the memories idle (run k11).
+shift with the memories idle (run k12).
 
 Memory BIST
 -----------
@@ -201,7 +201,7 @@ Every context is gone after a run, so translations of fragments in
 progress are lost. The pool table and the registers are kept. The block
 accepts traffic again when ``in_ready`` rises. BIST is timed in its own
 mode (``bist``), and its IR drop is judged for each group on its own. In
-run k11 our analysis gave at most 1.45 % on VDD and
+run k12 our analysis gave at most 1.45 % on VDD and
 0.86 % on VSS for any group, within the 3 % limit.
 
 .. list-table::
@@ -209,8 +209,8 @@ run k11 our analysis gave at most 1.45 % on VDD and
 
    * - group
      - macros
-     - VDD drop (k11)
-     - VSS drop (k11)
+     - VDD drop (k12)
+     - VSS drop (k12)
    * - 0
      - way 0 of every bank, park macro 0
      - 1.45 %
@@ -257,10 +257,10 @@ trees and the reset synchronizers are bypassed. With ``scan_en`` high the
 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, and the SRAM chip
 enables are held low, so the memories keep their contents and draw no
 access power. The chains are balanced within 10% (1,755 and 1,756 flops in
-run k11). ``make scan-chains`` writes the chain list, with the order and
+run k12). ``make scan-chains`` writes the chain list, with the order and
 polarity of the flops in each chain, as the Arnstadt-NAT scan chain list
 describes. The hand-off copy is ``handoff/scan_chains.rpt``, traced from the
-routed netlist that run k11 judged. Chain 15 begins with the APB flops and a lockup latch.
+routed netlist that run k12 judged. Chain 15 begins with the APB flops and a lockup latch.
 ``test_mode`` and ``scan_en`` must be tied low in functional use.
 
 Pool table rule for software
@@ -325,7 +325,7 @@ Limits of the figures
   a memory is timed on them with twice the usual derate, so its slack is
   an estimate.
 - The sign-off's DRC ran the kit's deck on the windows of the die that the
-  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in run k11), not on the whole die.
+  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in run k12), not on the whole die. In k12 the windows held 184.7 of the clock trunk's 244.4 um and 117.5 of the scan clock route's 354.1 um.
 - Its LVS traces the metal to the cells' pins. The kit has no device-level
   deck for ASAP7.
 - IR figures are static, at the typical corner, with the bump plan above

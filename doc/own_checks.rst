@@ -58,10 +58,10 @@ target that runs it on a bad input and must fail.
        is unknown
      - the core reset left out at power-up
 
-Results of run k11
+Results of run k12
 ------------------
 
-``make signoff`` with ``--release`` on a clean clone of commit 1d52b20 ran every check
+``make signoff`` with ``--release`` on a clean clone of commit 0433ee0 ran every check
 after the sign-off command, on the final layout of that run, which is run k10's byte for
 byte. All passed.
 

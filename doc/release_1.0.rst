@@ -7,28 +7,33 @@ rewriter of the carrier-grade NAT ASIC. The block is built flat in ASAP7 at
 context table, two for the park buffer), memory BIST in four groups, 16 scan chains
 and an APB3 register port.
 
-**Release 1.0 is not given yet.** Its release run failed two of the sign-off command's
-checks, neither of which judges the design itself (see Open items). Until a release run
-gives SIGNOFF PASS, the commit below is a candidate only.
+**Release 1.0 is not given yet.** Its two release runs each failed the sign-off
+command's faults check, which judges the project's own fault entries, not the design
+(see Open items). Until a release run gives SIGNOFF PASS, the commits below are
+candidates only.
 
-Candidate
----------
+Candidates
+----------
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - candidate commit
-     - 1d52b20
+   * - latest candidate
+     - 0433ee0
    * - release run
-     - k11, ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` on a clean
-       clone of the candidate (record "Release run k11")
+     - k12, ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` on a clean
+       clone of the candidate (record "Release run k12")
    * - verdict
-     - SIGNOFF FAIL: 29 checks pass, faults and record fail; our own scripts all pass
+     - SIGNOFF FAIL: 30 checks pass, record among them; faults fails (15 of 17 entries
+       caught, two failed in their build step); our own scripts all pass
    * - run time
-     - 5 minutes of flow, 172 minutes for the sign-off command, 49 minutes for our
+     - 5 minutes of flow, 127 minutes for the sign-off command, 37 minutes for our
        scripts
+   * - earlier candidate
+     - 1d52b20, release run k11: 29 checks pass, faults and record fail (record "Release
+       run k11")
    * - die
      - 363.47 x 291.60 um (105,990 um2), core 359.15 x 287.28 um
    * - hand-off
@@ -40,8 +45,8 @@ Candidate
 Targets
 -------
 
-The figures are the sign-off command's in run k11 unless marked "own" (our scripts,
-after the command in the same run).
+The figures are the sign-off command's in run k12 unless marked "own" (our scripts,
+after the command in the same run). Run k11 gave the same figures on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +103,11 @@ after the command in the same run).
 Open items
 ----------
 
-- The faults check caught 16 of its 17 entries. ``clock_tree_slow_buffers`` crashed in
-  the command's copy of the project on a SPEF that ended short. The entry now keeps the
-  built SPEF, and the check then fails on the fault as it should, by hand. The faults
-  check has not run again.
-- The record check missed four figures of the timing audits in ``runs/signoff.csv``,
-  which run k10 had no verdict to write. A rerun of those checks with ``--record`` on the same layout wrote them, and no whole
-  run has compared them yet.
+- The faults check caught 15 of its 17 entries in k12. ``clock_tree_slow_buffers`` and
+  ``ir_bist_one_bump`` touched our SPEF in their build step, and a whole run makes that
+  file only after the command. Commit 47e34ba makes both extract it first; run by hand in
+  a copy without it, both fail on their fault as they should (k12h). The command plants
+  these entries only in a whole release run, so none has judged the mend.
 - Insertion has 0.3 ps to spare, setup 7.6 ps and hold 7.1 ps.
 - The hand-off SDC files source the sign-off command's SDC library for the mean clock
   arrival, and the timing models cover ``func`` only.

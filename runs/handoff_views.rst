@@ -138,7 +138,7 @@ endpoints are timed at each corner and none is unconstrained.
    * - FF
      - 207.4
      - 52.1
-     - (not read out)
+     - 141.9 (read at commit 0433ee0)
 
 Netlist, SPEF and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,6 +190,47 @@ with ``make views-check`` (38 minutes on one thread, beside the release run's si
 The flow gave the same final DEF and netlist as run k10, byte for byte, and as the
 release run k11 on its clean clone. Every part passed again, and every figure in the
 tables above came out the same.
+
+At commit 0433ee0, the candidate of release run k12, we built the views again from that
+run's final layout, in a clean clone of the commit with a copy of the run's flow folder
+(file times kept, so that make rebuilt no stage), and read them back with ``make
+views-check`` (37 minutes, beside the run's sign-off command). The final DEF and netlist
+are k10's byte for byte. Every part passed again, with the same figures, and the FF
+arrival at ``out_valid`` that the earlier reading left out is 141.9 ps.
+
+One corner a session
+~~~~~~~~~~~~~~~~~~~~
+
+With several corners loaded in one session, a timing model of the fast corner can take
+the slow corner's clock-to-output, which would hide hold misses at the top. ``make
+views`` writes each model in a session of its own. To see that the models differ as the
+corners do, we read the first entry (1.44 fF of load) of the rising clock-to-output table
+of each of the 564 outputs in the three models of commit 0433ee0. The figures include the
+block's clock tree, since the wrapper's clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``out_valid`` (ps)
+     - fastest output (ps)
+     - slowest output (ps)
+   * - SS
+     - 589.6
+     - 489.2
+     - 929.3
+   * - TT
+     - 452.2
+     - 371.1
+     - 674.1
+   * - FF
+     - 376.5
+     - 305.5
+     - 531.9
+
+The FF model's clock-to-output is its own, 36 % below SS's at ``out_valid``. The figures
+come from ``scripts/liberty_clock_to_output.py``, run once on the three models; it is a
+reading that judges nothing and is not part of ``make views-check``.
 
 The check's own failure
 -----------------------

@@ -88,8 +88,15 @@ failing. We did not find why the write stopped short. The 17 copies shared the d
 the time, and the entry ``ir_bist_one_bump``, which extracted its SPEF again later, got
 a whole one. Commit 46085f2 touches the SPEF after planting in both entries, so that
 make keeps the built one. Run by hand on k11's files (the damaged DEF with the built
-SPEF), the check prints its FAIL line: insertion 1,151.5 ps and skew 347.5 ps at SS. The
+SPEF), the check prints its FAIL line: insertion 1,151.5 ps and skew 347.5 ps at TT. The
 fault check itself has not run again.
+
+*Correction, from the record "Release run k12":* the figures above were first given at
+SS; they are TT's (1,705.6 ps and 525.0 ps at SS). The cause was not make finding the
+DEF newer than our SPEF: in a whole run our SPEF does not exist yet when the faults are
+planted, since our scripts run after the command, so make extracted it for the first
+time, from the damaged DEF. The mend of 46085f2 then failed in k12, whose copy had no
+SPEF to touch.
 
 The other 16 entries were caught: the six other release entries (IR with one bump,
 netlist BIST with two macros' fail bits traded, and the review hazards R1, R5 and R8 as

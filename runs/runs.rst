@@ -455,3 +455,38 @@ around it.
      - 0
      - 68,508
      - Release run k11
+   * - k12
+     - 0433ee0 (RTL of 9a61539)
+     - make signoff with --release: 30 checks pass, record and the four timing audits
+       among them; faults fails (15 of 17: two entries touched a SPEF that a whole run
+       makes only later); our scripts all pass; sign-off setup +7.6, hold +7.1
+     - +6.2 (flow, as t16)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k12
+   * - k12f
+     - 0433ee0 with the entries of 47e34ba
+     - sign-off command alone, faults with --release and --only: refused at once (a
+       release runs every check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release run k12
+   * - k12h
+     - 0433ee0 with the entries of 47e34ba
+     - the two mended fault entries by hand, each in a copy of k12's project and build
+       without our SPEF: build passes, the clock check and the IR check exit 2 with their
+       FAIL lines
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release run k12
