@@ -316,7 +316,48 @@ the ``at_mean_arrival`` procedure of the sign-off command's SDC library,
 which they source from its installation. A chip flow without that
 command must put the reference in by other means, or time the block
 through its Liberty models, whose arcs already count from the block's
-clock pin.
+clock pin. On the final layout of run k12 the procedure gives these
+references (``scripts/views_reference_pins.tcl`` on the hand-off netlist,
+SPEF and ``func`` file of commit 0433ee0). The pin is the register clock
+pin nearest to the mean arrival, so it differs by corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - mean arrival
+     - reference pin
+   * - SS
+     - ``core_clk``
+     - 365.8 ps
+     - ``u_frag.u_park.g_free[0].ring[47][5]$_SDFFE_PP1P_/CLK``
+   * - TT
+     - ``core_clk``
+     - 284.9 ps
+     - ``u_frag.u_window.word_reg[4][5]$_DFFE_PP_/CLK``
+   * - FF
+     - ``core_clk``
+     - 241.6 ps
+     - ``g_lane[1].u_rewrite.r7_desc[237]$_DFF_P_/CLK``
+   * - SS
+     - ``apb_clk``
+     - 445.1 ps
+     - ``u_regs.u_slave.request_wdata[4]$_DFF_P_/CLK``
+   * - TT
+     - ``apb_clk``
+     - 343.0 ps
+     - ``u_regs.u_slave.request_wdata[4]$_DFF_P_/CLK``
+   * - FF
+     - ``apb_clk``
+     - 286.6 ps
+     - ``u_regs.u_slave.request_addr[6]$_DFF_P_/CLK``
+
+At SS the mean equals the register mean of the clock table above. At TT
+and FF it lies 3.8 and 7.5 ps above it; our clock tree script takes each
+arrival as the middle of the early and late figures, and we have not found
+where the two readings part. We did not use these pins in a mode file of
+our own, and the hand-off files still source the library.
 
 Limits of the figures
 ---------------------

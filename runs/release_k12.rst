@@ -78,7 +78,11 @@ no catch.
 This also corrects what the record "Release run k11" says of that run's crash. In k11
 the entry had no touch, found no SPEF, and ``make clock-tree`` extracted one from the
 damaged DEF. That SPEF ended after 7.1 of 11.1 million lines. The copy's file times were
-not the cause, as the commit message of 46085f2 says; the SPEF was missing. The check
+not the cause, as the commit message of 46085f2 says; the SPEF was missing. Extracted on
+its own (in k12h, four threads), the damaged DEF gives a whole SPEF of 11,552,432 lines,
+so the damaged DEF does not explain the short file either, and why k11's copy wrote one
+is still unknown. With the mend the extraction is part of the build step, where a failure
+would show as a failed build rather than as a check that crashed. The check
 by hand on k11's files had our SPEF from k11's own scripts at hand, so it did not see the
 case of a whole run. Its figures were also given at the wrong corner there: 1,151.5 ps of
 insertion and 347.5 ps of skew are TT's; at SS they are 1,705.6 ps and 525.0 ps.
@@ -185,10 +189,26 @@ So the deck read 184.7 of the trunk's 244.4 um and 117.5 of the scan clock route
 marker beyond the rules that stock blocks break. The rest of both routes lies outside
 the windows and was not checked by the deck.
 
+CI trial
+--------
+
+``.ci/run`` on a clean clone of b2f2816 (this record's first commit) with an empty HOME,
+four threads, passed all 12 items of its gate in 13 minutes (ci-14), with the same flow
+figures as k12::
+
+    ci: setup slack passed (6.2 ps)
+    ci: hold slack passed (7.0 ps)
+    ci: slew and load limits passed (0 pins over)
+    ci: router DRC passed (0 markers)
+    ci: equivalence passed (done)
+    12 passed, 0 failed
+
 Not checked
 -----------
 
 - The faults check has not run with the mended entries. Run by hand, both fail as they
   should (k12h).
+- Why k11's copy wrote a short SPEF is not known. If that recurs in the extraction that
+  the mended entries make, the faults check fails again.
 - The sign-off's DRC covers the 222 windows that it drew, and its LVS traces metal to the
   cells' pins. Paths into and out of the memories are timed on their typical views.

@@ -490,3 +490,14 @@ around it.
      - 
      - 
      - Release run k12
+   * - ci-14
+     - b2f2816
+     - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
+       13 minutes
+     - +6.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k12
