@@ -241,16 +241,26 @@ own_pass = > $(OWN)/$(1).log 2>&1; $(call own_show,$(1)); exit $$status
 own_fail = > $(OWN)/$(1).log 2>&1; $(call own_show,$(1)); test $$status -ne 0 && grep -q '^FAIL' $(OWN)/$(1).log
 
 .PHONY: own-checks clock-tree clock-trunk vt-share outline collar-depth chains ir-bist \
-	clock-tree-fails clock-trunk-fails vt-share-fails outline-fails collar-depth-fails chains-fails ir-bist-fails
+	clock-tree-fails clock-trunk-fails vt-share-fails outline-fails collar-depth-fails chains-fails ir-bist-fails \
+	spef-whole-fails
 
 own-checks:
 	$(MAKE) -k clock-tree clock-trunk vt-share outline collar-depth chains ir-bist
+
+# A SPEF that a write left short has no *END as its last line; the extraction then fails.
+spef_whole = tail -n 1 $(1) | grep -q '^\*END' || (echo "extract: $(1) does not end with *END, so it is incomplete"; exit 1)
 
 $(OWN)/final.spef: $(BUILD)/final.def
 	@mkdir -p $(OWN)
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@.partial $(CHECK) scripts/extract_parasitics.tcl > $(OWN)/extract.log 2>&1 \
 		|| (tail -20 $(OWN)/extract.log; exit 1)
+	$(call spef_whole,$@.partial)
 	mv $@.partial $@
+
+# A copy of our SPEF cut after its first 1,000 lines, which the guard must refuse.
+spef-whole-fails: $(OWN)/final.spef
+	head -n 1000 $< > $(OWN)/short.spef
+	! ( $(call spef_whole,$(OWN)/short.spef) )
 
 # Insertion and skew of the core tree, at SS, TT and FF, in each mode.
 clock-tree: $(BUILD)/final.def $(OWN)/final.spef

@@ -57,6 +57,10 @@ target that runs it on a bad input and must fail.
      - from an unknown state, after each reset at its minimum length, no control output
        is unknown
      - the core reset left out at power-up
+   * - our SPEF (``build/flow/own/final.spef``, read by ``clock-tree`` and ``ir-bist``)
+     - the extraction fails unless the written SPEF ends with ``*END``, so that a write
+       left short is not read as a layout with fewer wires
+     - ``spef-whole-fails``: a copy cut after its first 1,000 lines
 
 Results of run k12
 ------------------
