@@ -106,8 +106,9 @@ Open items
 - The faults check caught 15 of its 17 entries in k12. ``clock_tree_slow_buffers`` and
   ``ir_bist_one_bump`` touched our SPEF in their build step, and a whole run makes that
   file only after the command. Commit 47e34ba makes both extract it first; run by hand in
-  a copy without it, both fail on their fault as they should (k12h). The command plants
-  these entries only in a whole release run, so none has judged the mend.
+  a copy without it (k12h), and planted by the command in a faults-only trial with their
+  release flag taken out (k12t), both were caught. The command plants these entries only
+  in a whole release run, so none has judged the mend.
 - Insertion has 0.3 ps to spare, setup 7.6 ps and hold 7.1 ps.
 - The hand-off SDC files source the sign-off command's SDC library for the mean clock
   arrival, and the timing models cover ``func`` only.

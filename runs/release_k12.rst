@@ -106,7 +106,29 @@ has it), run k12h:
   of the bump plan; ``make ir-bist`` exited with status 2 and printed ``FAIL ir_bist: 12
   rails over 3 %`` (172.7 % on VDD with every memory active, 7.07 % in ``shift``).
 
-No whole run has planted them with the mend yet.
+To see the entries planted by the command itself, trial k12t ran ``signoff run
+signoff/arnstadt_nat.toml --only faults -j 12`` with its own output folder, at commit
+c123e06 (the mend and the SPEF guard) in a clone holding k12's flow folder without our
+SPEF, and with the two entries' ``release = true`` lines commented out in the working
+copy of the configuration, since the command plants release entries only in a whole
+release run. It took 48 minutes for 12 entries::
+
+    FAIL  faults       12 of 14 items passed, 2859 s
+            fail pending/clock_tree_slow_buffers: nothing fails under the pending row
+            arnstadt_nat:faults:clock_tree_slow_buffers: remove the row
+            fail pending/ir_bist_one_bump: nothing fails under the pending row
+            arnstadt_nat:faults:ir_bist_one_bump: remove the row
+            note: 5 faults are planted only at a release
+            note: the project is over 3 GB, so its copies lack 45 built files of over 1 MB;
+            a fault's needs = [paths] adds some
+
+All 12 entries were caught, the two mended ones among them: in the command's copies the
+build extracted our SPEF (which passed the new guard), and the checks printed ``FAIL
+clock_tree func: insertion at most 380 ps and skew at most 60 ps, 6 misses`` and ``FAIL
+ir_bist: 12 rails over 3 %``. The two failed items are the pending rows of k12, which
+this trial made stale. The trial is no sign-off: its configuration was edited, and the
+other five release entries were not planted. The pending rows stay until a whole release
+run judges the committed entries.
 
 Worst paths
 -----------
@@ -206,9 +228,10 @@ figures as k12::
 Not checked
 -----------
 
-- The faults check has not run with the mended entries. Run by hand, both fail as they
-  should (k12h).
+- No whole release run has judged the mended entries. Run by hand (k12h) and planted by
+  the command in a trial with their release flag taken out (k12t), both were caught.
 - Why k11's copy wrote a short SPEF is not known. If that recurs in the extraction that
-  the mended entries make, the faults check fails again.
+  the mended entries make, the guard of commit c123e06 stops their build, and the faults
+  check fails again, now with a clear cause.
 - The sign-off's DRC covers the 222 windows that it drew, and its LVS traces metal to the
   cells' pins. Paths into and out of the memories are timed on their typical views.

@@ -501,3 +501,15 @@ around it.
      - 0
      - 68,508
      - Release run k12
+   * - k12t
+     - c123e06, the two mended entries' release flag commented out in the working copy
+     - sign-off command alone, faults with --only on k12's flow folder without our SPEF:
+       all 12 planted entries caught, the two mended ones among them; the check fails
+       only on k12's two pending rows, now stale (48 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release run k12
