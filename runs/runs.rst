@@ -513,3 +513,14 @@ around it.
      - 
      - 
      - Release run k12
+   * - ci-15
+     - c558de9
+     - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
+       12 minutes
+     - +6.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k12
