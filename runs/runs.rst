@@ -524,3 +524,16 @@ around it.
      - 0
      - 68,508
      - Release run k12
+   * - v12
+     - 0433ee0
+     - hand-off views built from k12's final layout (flow folder copied with its file
+       times) and read back by make views-check: every part passes with the same figures
+       as on k10, in 37 minutes; the three timing models' clock-to-output differ by
+       corner (out_valid 589.6, 452.2, 376.5 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hand-off views, read back on run k10
