@@ -246,42 +246,42 @@ we hold ``shift`` to the same limit.
      - 243.9 mW
      - 1.49 %
      - 0.86 %
-     - k12
+     - k13
    * - ``bist``, group 0
      - 9
      - 26.5 mW
      - 169.4 mW
      - 1.45 %
      - 0.86 %
-     - k12
+     - k13
    * - ``bist``, group 1
      - 9
      - 26.5 mW
      - 169.4 mW
      - 1.43 %
      - 0.86 %
-     - k12
+     - k13
    * - ``bist``, group 2
      - 8
      - 24.0 mW
      - 166.9 mW
      - 1.45 %
      - 0.86 %
-     - k12
+     - k13
    * - ``bist``, group 3
      - 8
      - 24.0 mW
      - 166.9 mW
      - 1.44 %
      - 0.86 %
-     - k12
+     - k13
    * - ``shift``
      - 0
      - 0 mW
      - 10.0 mW
      - 0.10 %
      - 0.06 %
-     - k12
+     - k13
 
 The logic draws 142.9 mW under the functional constraints and 10.0 mW in
 ``shift``. The logic sets the worst drop, near the same cells in every case, so a

@@ -97,7 +97,7 @@ synchronous to ``core_clk``.
 
 Inside the block the core clock has an insertion delay of at most 380 ps
 and a skew of at most 60 ps over the registers at every corner, so the
-neighbouring stages can balance against it. The figures of run k12,
+neighbouring stages can balance against it. The figures of release run k13,
 from the core clock pin to every clock pin, are:
 
 .. list-table::
@@ -174,10 +174,10 @@ the analysis again.
 
 The sign-off's power check puts the block at 320.8 mW at TT in ``func``, on the
 activity of the bench's sustained workload with every memory at the power that the
-specification gives it (run k12). Our IR analysis uses vectorless logic power at TT,
+specification gives it (release run k13). Our IR analysis uses vectorless logic power at TT,
 which gives 243.9 mW with all 34 memories active, 166.9 to 169.4 mW for one BIST group
 (the logic under the functional constraints, which overstates it), and 10.0 mW in scan
-shift with the memories idle (run k12).
+shift with the memories idle (release run k13).
 
 Memory BIST
 -----------
@@ -201,7 +201,7 @@ Every context is gone after a run, so translations of fragments in
 progress are lost. The pool table and the registers are kept. The block
 accepts traffic again when ``in_ready`` rises. BIST is timed in its own
 mode (``bist``), and its IR drop is judged for each group on its own. In
-run k12 our analysis gave at most 1.45 % on VDD and
+release run k13 our analysis gave at most 1.45 % on VDD and
 0.86 % on VSS for any group, within the 3 % limit.
 
 .. list-table::
@@ -209,8 +209,8 @@ run k12 our analysis gave at most 1.45 % on VDD and
 
    * - group
      - macros
-     - VDD drop (k12)
-     - VSS drop (k12)
+     - VDD drop (k13)
+     - VSS drop (k13)
    * - 0
      - way 0 of every bank, park macro 0
      - 1.45 %
@@ -257,10 +257,10 @@ trees and the reset synchronizers are bypassed. With ``scan_en`` high the
 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, and the SRAM chip
 enables are held low, so the memories keep their contents and draw no
 access power. The chains are balanced within 10% (1,755 and 1,756 flops in
-run k12). ``make scan-chains`` writes the chain list, with the order and
+release run k13). ``make scan-chains`` writes the chain list, with the order and
 polarity of the flops in each chain, as the Arnstadt-NAT scan chain list
 describes. The hand-off copy is ``handoff/scan_chains.rpt``, traced from the
-routed netlist that run k12 judged. Chain 15 begins with the APB flops and a lockup latch.
+routed netlist that release run k13 judged. Chain 15 begins with the APB flops and a lockup latch.
 ``test_mode`` and ``scan_en`` must be tied low in functional use.
 
 Pool table rule for software
@@ -316,7 +316,7 @@ the ``at_mean_arrival`` procedure of the sign-off command's SDC library,
 which they source from its installation. A chip flow without that
 command must put the reference in by other means, or time the block
 through its Liberty models, whose arcs already count from the block's
-clock pin. On the final layout of run k12 the procedure gives these
+clock pin. On the final layout of run k12, which release run k13 repeats byte for byte, the procedure gives these
 references (``scripts/views_reference_pins.tcl`` on the hand-off netlist,
 SPEF and ``func`` file of commit 0433ee0). The pin is the register clock
 pin nearest to the mean arrival, so it differs by corner:
@@ -366,7 +366,7 @@ Limits of the figures
   a memory is timed on them with twice the usual derate, so its slack is
   an estimate.
 - The sign-off's DRC ran the kit's deck on the windows of the die that the
-  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in run k12), not on the whole die. In k12 the windows held 184.7 of the clock trunk's 244.4 um and 117.5 of the scan clock route's 354.1 um.
+  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in release run k13), not on the whole die. In k13 the windows held 184.7 of the clock trunk's 244.4 um and 117.5 of the scan clock route's 354.1 um.
 - Its LVS traces the metal to the cells' pins. The kit has no device-level
   deck for ASAP7.
 - IR figures are static, at the typical corner, with the bump plan above

@@ -62,10 +62,10 @@ target that runs it on a bad input and must fail.
        left short is not read as a layout with fewer wires
      - ``spef-whole-fails``: a copy cut after its first 1,000 lines
 
-Results of run k12
-------------------
+Results of release run k13
+--------------------------
 
-``make signoff`` with ``--release`` on a clean clone of commit 0433ee0 ran every check
+``make signoff`` with ``--release`` on a clean clone of commit ddbb7e3 ran every check
 after the sign-off command, on the final layout of that run, which is run k10's byte for
 byte. All passed.
 

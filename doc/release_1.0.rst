@@ -7,33 +7,35 @@ rewriter of the carrier-grade NAT ASIC. The block is built flat in ASAP7 at
 context table, two for the park buffer), memory BIST in four groups, 16 scan chains
 and an APB3 register port.
 
-**Release 1.0 is not given yet.** Its two release runs each failed the sign-off
-command's faults check, which judges the project's own fault entries, not the design
-(see Open items). Until a release run gives SIGNOFF PASS, the commits below are
-candidates only.
+Release 1.0 is given at commit ddbb7e3. Release run k13, ``make signoff`` with the
+sign-off command's ``--release`` on a clean clone of that commit, gave SIGNOFF PASS in
+``func``, ``bist`` and ``shift`` at SS, TT and FF, and every one of the project's own
+checks passed after it.
 
-Candidates
-----------
+Release
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - latest candidate
-     - 0433ee0
+   * - release commit
+     - ddbb7e3
    * - release run
-     - k12, ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` on a clean
-       clone of the candidate (record "Release run k12")
+     - k13, ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` on a clean
+       clone of the release commit (record "Release run k13")
    * - verdict
-     - SIGNOFF FAIL: 30 checks pass, record among them; faults fails (15 of 17 entries
-       caught, two failed in their build step); our own scripts all pass
+     - SIGNOFF PASS: 31 checks pass, none fails, three do not apply (frozen, antenna,
+       levels); faults catches 17 of 17 entries, record finds 21 of 21 figures equal;
+       our own scripts all pass
    * - run time
-     - 5 minutes of flow, 127 minutes for the sign-off command, 37 minutes for our
-       scripts
-   * - earlier candidate
-     - 1d52b20, release run k11: 29 checks pass, faults and record fail (record "Release
-       run k11")
+     - 168 minutes: 4 of flow, 130 for the sign-off command (44 of them for the fault
+       entries), 33 for our scripts
+   * - earlier candidates
+     - 1d52b20 (release run k11: faults and record fail) and 0433ee0 (release run k12:
+       faults fails on two entries of ours, mended in 47e34ba); records "Release run
+       k11" and "Release run k12"
    * - die
      - 363.47 x 291.60 um (105,990 um2), core 359.15 x 287.28 um
    * - hand-off
@@ -45,8 +47,9 @@ Candidates
 Targets
 -------
 
-The figures are the sign-off command's in run k12 unless marked "own" (our scripts,
-after the command in the same run). Run k11 gave the same figures on the same layout.
+The figures are the sign-off command's in release run k13 unless marked "own" (our
+scripts, after the command in the same run). Runs k10 to k12 gave the same figures on
+the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +106,8 @@ after the command in the same run). Run k11 gave the same figures on the same la
 Open items
 ----------
 
-- The faults check caught 15 of its 17 entries in k12. ``clock_tree_slow_buffers`` and
-  ``ir_bist_one_bump`` touched our SPEF in their build step, and a whole run makes that
-  file only after the command. Commit 47e34ba makes both extract it first; run by hand in
-  a copy without it (k12h), and planted by the command in a faults-only trial with their
-  release flag taken out (k12t), both were caught. The command plants these entries only
-  in a whole release run, so none has judged the mend.
+- ``runs/signoff.csv`` holds the figures of run k10 and the four audit figures of rerun
+  k11r: a release run compares that record and cannot write it. k13 found all 21 equal.
 - Insertion has 0.3 ps to spare, setup 7.6 ps and hold 7.1 ps.
 - The hand-off SDC files source the sign-off command's SDC library for the mean clock
   arrival, and the timing models cover ``func`` only.

@@ -537,3 +537,15 @@ around it.
      - 
      - 
      - Hand-off views, read back on run k10
+   * - k13
+     - ddbb7e3 (RTL of 9a61539)
+     - make signoff with --release: SIGNOFF PASS, 31 checks pass, faults 17 of 17 (the
+       two mended entries among them) and record 21 of 21; our scripts all pass; sign-off
+       setup +7.6, hold +7.1; 168 minutes; release 1.0
+     - +6.2 (flow, as t16)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k13
