@@ -179,6 +179,20 @@ reading that judges nothing) on k13's windows and final DEF::
 The deck read 184.7 of the trunk's 244.4 um and 117.5 of the scan clock route's
 354.1 um. The rest of both routes lies outside the windows and was not checked by it.
 
+CI trial
+--------
+
+``.ci/run`` on a clean clone of 3a47b9c (this record's first commit) with an empty HOME,
+four threads, passed all 12 items of its gate in 12 minutes (ci-16), with the same flow
+figures as before::
+
+    ci: setup slack passed (6.2 ps)
+    ci: hold slack passed (7.0 ps)
+    ci: slew and load limits passed (0 pins over)
+    ci: router DRC passed (0 markers)
+    ci: equivalence passed (done)
+    12 passed, 0 failed
+
 Not checked
 -----------
 
