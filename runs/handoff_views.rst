@@ -198,6 +198,13 @@ views-check`` (37 minutes, beside the run's sign-off command). The final DEF and
 are k10's byte for byte. Every part passed again, with the same figures, and the FF
 arrival at ``out_valid`` that the earlier reading left out is 141.9 ps.
 
+At the release commit ddbb7e3, run v13 built the views in the clean clone of release run
+k13 right after that run's ``make signoff`` (so from the release run's own build folder)
+and read them back with ``make views-check`` (40 minutes, beside a sign-off command).
+Every part passed, and every line that the read-back prints (slacks, counts, pins,
+obstructions) equals v12's. The three models' clock-to-output at ``out_valid`` is again
+589.6, 452.2 and 376.5 ps at SS, TT and FF (``scripts/liberty_clock_to_output.py``).
+
 One corner a session
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -247,8 +254,9 @@ with exit status 1.
 What was not checked
 --------------------
 
-- ``make views`` ran in k10's build folder after its ``make signoff``, so the GDS is the
-  one that run merged. It was not run from a clean checkout on its own.
+- ``make views`` ran in a run's build folder after its ``make signoff`` (k10's, and in
+  v13 release run k13's), so the GDS is the one that run merged. It was not run from a
+  clean checkout on its own.
 - The timing models cover functional mode only. BIST and shift were read on the flat
   netlist, not as models.
 - The mode files still source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for

@@ -560,3 +560,15 @@ around it.
      - 0
      - 68,508
      - Release run k13
+   * - v13
+     - ddbb7e3
+     - hand-off views built in release run k13's clean clone after its make signoff and
+       read back by make views-check: every part passes, every printed line equal to
+       v12's, in 40 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hand-off views, read back on run k10
