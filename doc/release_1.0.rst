@@ -106,8 +106,9 @@ the same layout.
 Open items
 ----------
 
-- ``runs/signoff.csv`` holds the figures of run k10 and the four audit figures of rerun
-  k11r: a release run compares that record and cannot write it. k13 found all 21 equal.
+- A release run compares ``runs/signoff.csv`` and cannot write it. Run k13r, a whole
+  sign-off run with ``--record`` at the release commit, wrote it equal byte for byte to
+  the committed file, and k13 found all 21 figures equal.
 - Insertion has 0.3 ps to spare, setup 7.6 ps and hold 7.1 ps.
 - The hand-off SDC files source the sign-off command's SDC library for the mean clock
   arrival, and the timing models cover ``func`` only.

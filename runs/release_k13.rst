@@ -61,9 +61,9 @@ figures line of the run::
     exceptions=13 excepted_endpoints=408 max_delays_ns=10.678
 
 The record check compared all 21 figures with ``runs/signoff.csv`` and found them
-equal. A release run compares the record and does not write it, so that file still
-holds the figures of run k10 and the four audit figures of rerun k11r, which k13 gave
-again. The SS timing audits ended 85 minutes into the command.
+equal. A release run compares the record and does not write it, so that file held the
+figures of run k10 and the four audit figures of rerun k11r, which k13 gave again (see
+"Record run k13r" below). The SS timing audits ended 85 minutes into the command.
 
 Fault entries
 -------------
@@ -179,6 +179,25 @@ reading that judges nothing) on k13's windows and final DEF::
 The deck read 184.7 of the trunk's 244.4 um and 117.5 of the scan clock route's
 354.1 um. The rest of both routes lies outside the windows and was not checked by it.
 
+Record run k13r
+---------------
+
+A release run cannot write ``runs/signoff.csv``. To have that file written by a whole
+run at the release commit, run k13r cloned ddbb7e3 afresh, built the flow to GDS
+(4 minutes, final DEF md5 157c5d3e..., as k13) and ran ``signoff run
+signoff/arnstadt_nat.toml -j 12 --record --out build/signoff_k13r``, from 21:25 to
+23:01 (96 minutes, beside the views read-back of v13)::
+
+    PASS  faults       10 of 10 items passed, 76 s
+            note: 7 faults are planted only at a release
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS arnstadt_nat: 30 passed; not applicable: frozen, antenna, levels, record
+
+The file it wrote equals the committed ``runs/signoff.csv`` byte for byte, so the
+record that k13 compared is the one that a whole run at the release commit writes. The
+other checks gave k13's figures. k13r is no release run: it planted only the ten
+entries that are not kept for a release, and it compared no record.
+
 CI trial
 --------
 
@@ -202,4 +221,5 @@ Not checked
   power and IR figures are estimates.
 - Why k11's fault copy wrote a short SPEF is still not known. In k13 the guard of
   commit c123e06 passed in both entries that extract it.
-- ``runs/signoff.csv`` was not written by this run (a release run only compares it).
+- ``runs/signoff.csv`` was not written by this run (a release run only compares it); run
+  k13r wrote it at the same commit, equal byte for byte to the committed file.

@@ -572,3 +572,15 @@ around it.
      - 
      - 
      - Hand-off views, read back on run k10
+   * - k13r
+     - ddbb7e3
+     - fresh clone, flow to GDS (k13's DEF) and the sign-off command with --record:
+       SIGNOFF PASS, 30 checks pass, faults 10 of 10 (release entries not planted);
+       runs/signoff.csv written equal byte for byte to the committed file (96 minutes)
+     - +6.2 (flow, as t16)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k13
