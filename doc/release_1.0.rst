@@ -27,7 +27,7 @@ Release
        clone of the release commit (record "Release run k13")
    * - verdict
      - SIGNOFF PASS: 31 checks pass, none fails, three do not apply (frozen, antenna,
-       levels); faults catches 17 of 17 entries, record finds 21 of 21 figures equal;
+       levels); faults catches 17 of 17 entries, record finds all 19 figures equal (21 of 21 items);
        our own scripts all pass
    * - run time
      - 168 minutes: 4 of flow, 130 for the sign-off command (44 of them for the fault
@@ -108,7 +108,7 @@ Open items
 
 - A release run compares ``runs/signoff.csv`` and cannot write it. Run k13r, a whole
   sign-off run with ``--record`` at the release commit, wrote it equal byte for byte to
-  the committed file, and k13 found all 21 figures equal.
+  the committed file, and k13 found all 19 figures equal.
 - Insertion has 0.3 ps to spare, setup 7.6 ps and hold 7.1 ps.
 - The hand-off SDC files source the sign-off command's SDC library for the mean clock
   arrival, and the timing models cover ``func`` only.

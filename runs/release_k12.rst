@@ -59,7 +59,8 @@ and power. The figures line of the run::
     setup_slack_ns=0.007566 hold_slack_ns=0.007134 timed_endpoints=2.1339e+05
     exceptions=13 excepted_endpoints=408 max_delays_ns=10.678
 
-The record check compared all 21 figures with ``runs/signoff.csv`` and passed, the four
+The record check passed 21 of 21 items (19 figures compared with ``runs/signoff.csv``
+and two items that find no figure missing), the four
 figures that rerun k11r wrote among them. The timing audits at SS ran side by side and
 ended between 5,561 and 6,030 seconds into the command, inside the 120-minute time-out
 that patience 6 gives.

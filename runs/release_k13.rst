@@ -60,8 +60,8 @@ figures line of the run::
     setup_slack_ns=0.007566 hold_slack_ns=0.007134 timed_endpoints=2.1339e+05
     exceptions=13 excepted_endpoints=408 max_delays_ns=10.678
 
-The record check compared all 21 figures with ``runs/signoff.csv`` and found them
-equal. A release run compares the record and does not write it, so that file held the
+The record check passed 21 of 21 items: the 19 figures of ``runs/signoff.csv``, each
+equal to k13's, and two items that find no figure missing on either side. A release run compares the record and does not write it, so that file held the
 figures of run k10 and the four audit figures of rerun k11r, which k13 gave again (see
 "Record run k13r" below). The SS timing audits ended 85 minutes into the command.
 
