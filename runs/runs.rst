@@ -584,3 +584,14 @@ around it.
      - 0
      - 68,508
      - Release run k13
+   * - ci-17
+     - a17bf20
+     - CI trial (clean clone, empty HOME, four threads): 12 of 12 gate items pass in
+       12 minutes
+     - +6.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 68,508
+     - Release run k13
