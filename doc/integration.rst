@@ -155,9 +155,10 @@ with it. An APB reset alone clears only the APB slave and keeps all
 traffic and every core-side register. Neither reset replays an earlier
 APB write. While ``core_rst_n`` is low, ``in_ready`` and ``out_valid`` are
 low. An access to a core-side register that is pending when ``core_rst_n``
-falls ends with ``apb_pslverr``. One that starts while the core is in
-reset waits 4 ``apb_clk`` cycles and ends with ``apb_pslverr`` if the core
-is still in reset then.
+falls ends with ``apb_pslverr``. One that starts while it is low is
+carried out if ``core_rst_n`` rises within two ``apb_clk`` cycles after its
+setup phase. If it rises more than three cycles after, the access ends with
+``apb_pslverr`` after four wait states. In between, either can happen.
 
 Supply and power
 ----------------

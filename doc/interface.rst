@@ -269,16 +269,17 @@ Context table rules:
 - A first fragment whose key has a valid context overwrites that context's
   translation and age.
 - A first fragment whose key has a pending context makes it valid with its
-  translation and releases the pending fragments, which leave later as
+  translation and the current age, and releases the pending fragments, which leave later as
   ``XLAT_RELEASED`` with this translation.
 - A later fragment whose key has a valid context leaves as
   ``XLAT_CONTEXT`` with the context's translation. The context is not
   changed.
 - A later fragment whose key has a pending context parks behind the
-  fragments already parked there.
+  fragments already parked there, and leaves the context's age as it was.
 - A later fragment with no context creates a pending context and parks.
-  With no free way it leaves as ``DROP_NO_ROOM``. With the park buffer full
-  it leaves as ``DROP_PARK_FULL`` and creates nothing.
+  With no free way it leaves as ``DROP_NO_ROOM``, also when the park buffer
+  is full. Otherwise, with the park buffer full, it leaves as
+  ``DROP_PARK_FULL`` and creates nothing.
 - A first fragment or unfragmented packet without ``has_xlat`` leaves as
   ``DROP_NO_XLAT`` and leaves the table as it was.
 
@@ -335,8 +336,9 @@ Order and latency
 Descriptors that do not park leave in acceptance order, lane 0 of a beat
 before lane 1 of that beat and both before any later beat. A released
 fragment leaves after its first fragment. Released fragments take an empty
-half of a later output beat, and their order among themselves and against
-other traffic is free.
+half of an output beat after the one that carries their first fragment, and
+their order among themselves and against other traffic is free. Every
+output beat carries at least one valid half.
 
 With ``out_ready`` held high, a descriptor that does not park leaves at
 most 13 cycles after it was accepted, counting the accepting cycle as 0.
@@ -370,7 +372,7 @@ Requests that meet
      - the scrub of that row is cancelled and retried on a later visit
    * - APB write of a pool entry in use
      - descriptors translated from the next cycle after the write lands in
-       the core use the new address. Software must not rewrite an entry
+       the core (before its APB access completes) use the new address. Software must not rewrite an entry
        while contexts that use it can live, one age-out period, or the
        fragments of one datagram leave with different addresses
    * - BIST start with fragments parked
@@ -378,15 +380,19 @@ Requests that meet
        fragments leave as ``DROP_FLUSH``, then the memories are tested and
        cleared. Every context is gone afterwards
    * - APB access during core reset
-     - ends with ``apb_pslverr``, except ``ID``, unless the reset ends
-       within four ``apb_clk`` cycles of the access (section Resets)
+     - ends with ``apb_pslverr``, except ``ID``, unless ``core_rst_n``
+       rises soon after the access starts (section Resets)
 
 Registers
 ---------
 
-APB3 slave, 32-bit, zero wait states for ``ID`` and a few ``apb_clk``
-cycles for every other register, which lives in the core. Reads of
-unmapped addresses return 0 with ``apb_pslverr``. Writes to read-only
+APB3 slave, 32-bit. ``ID`` and unmapped addresses answer with zero wait
+states, and every other register, which lives in the core, with three. An
+access set up while ``core_rst_n`` is low or within two ``apb_clk`` cycles
+after either reset rises, or one that a core reset cuts, can take up to
+four more. Reads of unmapped addresses return 0 with ``apb_pslverr``.
+Writes to them are ignored and end with ``apb_pslverr``. Bits that the
+table does not list read 0 and ignore writes. Writes to read-only
 registers are ignored and end with ``apb_pslverr``.
 
 .. list-table::
@@ -416,13 +422,15 @@ registers are ignored and end with ``apb_pslverr``.
      - ``STATUS``
      - RO
      - 0x0
-     - [0] ready (init sweep done), [1] BIST busy, [2] BIST done,
-       [3] BIST pass, [7:4] groups run by the last BIST
+     - [0] ready, low while an init sweep runs (after a core reset and at
+       the end of a BIST run), [1] BIST busy, [2] BIST done, [3] BIST pass,
+       [7:4] groups run by the last BIST; [3] and [7:4] are valid once [2]
+       is set
    * - 0x010
      - ``BIST_START``
      - WO
      - 
-     - writing 1 to [0] starts a BIST run, ignored while one runs
+     - writing 1 to [0] starts a BIST run, ignored while one runs; reads 0
    * - 0x014
      - ``BIST_FAIL_LO``
      - RO
@@ -511,9 +519,10 @@ low. While ``apb_rst_n`` is low, ``apb_pready`` is low. After
 ``core_rst_n`` rises, ``in_ready`` rises within 300 ``core_clk`` cycles,
 once the init sweep has written every row free, and ``STATUS`` [0] is set.
 An APB access that is in progress when ``core_rst_n`` falls ends with
-``apb_pslverr`` (``ID`` aside). One that starts while it is low waits up
-to four ``apb_clk`` cycles. It ends with ``apb_pslverr`` if the core is
-still in reset then, and is carried out otherwise. An
+``apb_pslverr`` (``ID`` aside). One that starts while it is low is carried
+out if ``core_rst_n`` rises within two ``apb_clk`` cycles after its setup
+phase. If it rises more than three cycles after, the access ends with
+``apb_pslverr`` after four wait states. In between, either can happen. An
 access that was in progress when ``apb_rst_n`` fell gets no response. Its
 write may or may not have reached the core, but it is carried out at most
 once. Neither reset replays an earlier APB write.

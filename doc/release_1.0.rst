@@ -21,7 +21,7 @@ Release
    * - item
      - value
    * - release commit
-     - ddbb7e3, tagged ``release-1.0``
+     - ddbb7e3
    * - release run
      - k13, ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` on a clean
        clone of the release commit (record "Release run k13")
