@@ -473,6 +473,21 @@ reset-check-fails: $(RESET_CHECK)/files.f
 	if $(call simulate,$<,reset_x_tb,+skip_reset=core) > $(RESET_CHECK)/fails.log 2>&1; then exit 1; fi
 	grep "RESET CHECK FAIL: [0-9]* errors" $(RESET_CHECK)/fails.log
 
+# RELEASE 1.0
+# Release 1.0 is built from its own commit in a folder of its own, with the RTL, flow and
+# constraints that it was signed off with. Any target of that tree can follow, for example
+# make release-1.0 RELEASE_TARGET=signoff.
+RELEASE_1_0 := ddbb7e3
+RELEASE_1_0_DIR := build/release-1.0
+RELEASE_TARGET ?= gds
+
+.PHONY: release-1.0
+release-1.0:
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) $(RELEASE_TARGET) THREADS=$(THREADS)
+
 # LANE COUNT
 # The block elaborates at LANES = 2, and stops with its message at LANES = 1, which is not
 # built.
