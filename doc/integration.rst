@@ -65,12 +65,11 @@ Throughput
 
 The block meets its throughput goals (two descriptors a cycle on
 unfragmented traffic, at least 1.5 on all-fragment traffic) with
-``out_ready`` high. Behind its output register sit 12 beats of FIFO, and
-``in_ready`` falls once 2 beats are held there, so at full rate every stall
-of ``out_ready`` also stops the input for a while. With ``out_ready``
-random at 95%, the all-fragment rate falls to about 1.36 descriptors a
-cycle. The next stage should therefore keep ``out_ready`` high in normal
-operation. The counters read over APB lag the ports by two core cycles.
+``out_ready`` high. Behind its output register sit 13 beats of FIFO, and
+``in_ready`` is low in every cycle that begins with a beat stored there, so
+at full rate every stall of ``out_ready`` also stops the input until the
+FIFO has drained. The next stage should therefore keep ``out_ready`` high
+in normal operation. The counters read over APB lag the ports by two core cycles.
 
 Clocks
 ------

@@ -123,8 +123,10 @@ and R1). A beat accepted in the next cycle behind n such beats waits
 ``in_ready`` falls when this sum would exceed 3. Because ``in_ready`` is
 registered, the bound is worked out a cycle ahead, once for a beat
 accepted in the current cycle and once for none, and the accept strobe
-only selects between the two results. A low ``out_ready`` is absorbed by
-the output FIFO, whose fill also lowers ``in_ready``.
+only selects between the two results. A beat is accepted only in a cycle
+that begins with no beat stored in the output FIFO (see Output FIFO), so
+with ``out_ready`` high from its acceptance on it never waits there and
+leaves within 13 cycles.
 
 ``in_ready`` also falls while the window could not take the claims of two
 more beats, while the release queue holds 14 lists or more, while released
@@ -133,35 +135,29 @@ descriptors starve (below), during a BIST run and during the init sweep.
 Output FIFO
 -----------
 
-Behind the output register sits a FIFO of 12 beats. Up to 11 beats can be
-in flight towards it once ``in_ready`` has fallen, so the output raises its
-hold once 2 beats are held, and ``in_ready`` falls. A beat that carries
-only released descriptors is made only while the output is not holding.
+Behind the output register sits a FIFO of 13 beats. The output holds
+while a beat is stored, and ``in_ready`` is low in every cycle that begins
+with a beat stored. The FIFO works out its next count once for
+``out_ready`` high and once for low, and ``out_ready`` only selects between
+the two results, for its own hold register and for the ``in_ready``
+register. A beat that carries only released descriptors is made at S6 only
+in a cycle that begins with no beat stored.
+
+The depth is counted in output beats, since a beat that splits at S2
+reaches the FIFO as two. Let a beat be stored into the empty FIFO in cycle
+h - 1. Until the FIFO is empty again no beat is accepted, and every beat
+accepted before h has issued its last half at S2 by cycle h + 4, since its
+wait is at most 3 cycles. The FIFO therefore receives at most 12 more
+beats, 7 from R2 to R8 and 5 issued at S2 in cycles h to h + 4. A beat of
+released descriptors alone is made before h in a slot in which S2 issued
+nothing, so it is among the 7. With the beat already stored, 13 entries
+hold every beat, and a push into a full FIFO cannot occur, so it is not
+guarded. A stall in a stream of beats that all split can fill all 13.
 
 The throughput goals are met with ``out_ready`` high (the bench run
-``fragments`` gives 1.68 descriptors a cycle). With ``out_ready`` random at
-95%, every stall raises the hold at full rate. The table gives the rate
-that we measured on datagrams of two fragments only, which is harder than
-the goal's mix of 2 to 4. At 95% it falls to about 1.36 descriptors a
-cycle (1.15 at 85%). A FIFO of 16 beats keeps about 1.48 at
-95% and 1.46 at 85%, for about 3,500 more cells. We keep 12, since the
-goals are stated with ``out_ready`` high.
-
-.. list-table::
-   :header-rows: 1
-
-   * - FIFO depth
-     - ``out_ready`` 100%
-     - 95%
-     - 85%
-   * - 12 (built)
-     - 1.48
-     - 1.36
-     - 1.15
-   * - 16
-     - 1.49
-     - 1.48
-     - 1.46
+``fragments`` gives 1.68 descriptors a cycle). At full rate each stall of
+``out_ready`` stores a beat and so also stops the input until the FIFO has
+drained, which needs a cycle in which no beat arrives.
 
 The counters of the Arnstadt-NAT interface lag the ports by two cycles,
 since their events and increments are registered for timing.

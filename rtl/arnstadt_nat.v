@@ -166,7 +166,7 @@ module arnstadt_nat #(
     wire [511:0] r0_data;
     wire         r0_ready;
     wire         hold_input;
-    wire         output_hold;
+    wire         output_hold_next;
     wire         release_beat_ok;
     wire         in_accept = in_valid & input_ready;
 
@@ -179,7 +179,7 @@ module arnstadt_nat #(
         .in_data     (in_data),
         .init_done   (init_done),
         .hold_input  (hold_input),
-        .output_hold (output_hold),
+        .output_hold_next (output_hold_next),
         .r0_valid    (r0_valid),
         .r0_data     (r0_data),
         .r0_ready    (r0_ready)
@@ -217,7 +217,6 @@ module arnstadt_nat #(
         .r6_xlat         (r6_xlat),
         .r6_l4           (r6_l4),
         .release_beat_ok (release_beat_ok),
-        .output_hold     (output_hold),
         .parked_count    (parked_count),
         .scrub_enable    (scrub_enable),
         .age_limit       (age_limit),
@@ -298,7 +297,7 @@ module arnstadt_nat #(
         .out_valid       (output_valid),
         .out_ready       (out_ready),
         .out_data        (output_data),
-        .output_hold     (output_hold),
+        .output_hold_next (output_hold_next),
         .release_beat_ok (release_beat_ok)
     );
 

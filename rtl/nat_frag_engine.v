@@ -24,7 +24,6 @@ module nat_frag_engine #(
     output wire [LANES-1:0]      r6_xlat,
     output wire [LANES-1:0]      r6_l4,
     input  wire                  release_beat_ok,
-    input  wire                  output_hold,
     output wire [1:0]            parked_count,
 
     // CONFIGURATION
@@ -334,7 +333,8 @@ module nat_frag_engine #(
     // LATENCY BUDGET
     // A beat accepted next cycle waits behind the beats before S2 and their
     // splits, and every beat counts as a split until it sits in R1. The input
-    // stops before any beat could wait more than three cycles.
+    // stops before any beat could wait more than three cycles. No beat is
+    // accepted while the output stores one, so the output adds no wait.
     reg  [2:0] before_s2;
     wire [2:0] before_s2_kept = before_s2 - {2'd0, exit};
     wire [2:0] before_s2_next = in_accept ? before_s2_kept + 3'd1 : before_s2_kept;
@@ -826,8 +826,7 @@ module nat_frag_engine #(
 
     // The sweep start counts as running at once, so no beat slips in while
     // the BIST engine lets go of its request.
-    assign hold_input = budget_hold | list_hold | release_starving | output_hold | bist_request | sweep_start |
-                        sweep_active;
+    assign hold_input = budget_hold | list_hold | release_starving | bist_request | sweep_start | sweep_active;
 
     // BIST
     assign bist_fail = {park_fail, bank_fail};

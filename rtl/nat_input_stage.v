@@ -10,7 +10,7 @@ module nat_input_stage (
 
     input  wire         init_done,
     input  wire         hold_input,
-    input  wire         output_hold,
+    input  wire         output_hold_next,
 
     output wire         r0_valid,
     output wire [511:0] r0_data,
@@ -36,12 +36,14 @@ module nat_input_stage (
 
     // Ready assumes that R0 does not move, so r0_ready stays off this path.
     // The second skid beat keeps a full-rate stream going under that rule.
-    // in_valid comes late from the port and only meets the last gate.
+    // Two late terms only meet the last gate, in_valid from the port and the
+    // output hold of the next cycle, which out_ready selects. That hold keeps
+    // any beat from being accepted behind a stored one.
     wire [1:0] occupancy = {1'b0, r0_valid_reg} + skid_count;
     wire       room_always = occupancy <= 2'd1;
     wire       room_unless_accept = occupancy == 2'd2;
-    wire       ready_allowed = init_done & ~hold_input & ~output_hold;
-    wire       ready_next = ready_allowed & (room_always | (room_unless_accept & ~accept));
+    wire       ready_allowed = init_done & ~hold_input;
+    wire       ready_next = ready_allowed & ~output_hold_next & (room_always | (room_unless_accept & ~accept));
 
     always @(posedge clk) begin
         if (!rst_n) begin

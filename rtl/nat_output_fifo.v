@@ -1,7 +1,5 @@
 // Output FIFO behind the rewrite lanes, with the output register at its head.
-module nat_output_fifo #(
-    parameter [5:0] DEPTH = 6'd12   // entries behind the output register, 12 to 30
-) (
+module nat_output_fifo (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -13,16 +11,17 @@ module nat_output_fifo #(
     input  wire         out_ready,
     output wire [511:0] out_data,
 
-    output wire         output_hold,
+    output wire         output_hold_next,
     output wire         release_beat_ok
 );
 
-    // Up to 11 beats are in flight between the input port and this FIFO when
-    // the hold is seen (skid, R0, the accepted beat, R1 to R8), so the hold
-    // rises while the room left is not more than that. Entries beyond 12 only
-    // let the output ride out short stalls of out_ready at full rate.
-    localparam [5:0] IN_FLIGHT = 6'd11;
-    localparam [5:0] HOLD_LEVEL = DEPTH + 6'd1 - IN_FLIGHT;
+    // The hold rises with the first stored beat, and in_ready is low in every
+    // cycle that begins with one, so no accepted beat waits behind a stored
+    // beat. Up to 12 output beats still arrive after the first is stored (R2
+    // to R8 and five issues at S2), so 13 entries keep them all and a push
+    // never finds the FIFO full.
+    localparam IN_FLIGHT = 12;
+    localparam DEPTH = IN_FLIGHT + 1;
 
     // POINTERS AND COUNT
     // Pointers are one-hot, so that they drive the entry gates and the read
@@ -40,16 +39,15 @@ module nat_output_fifo #(
     wire store = push & ~out_from_push;
 
     // The next count and hold are worked out for both values of out_ready,
-    // which arrives late from the port and only selects between them. An
-    // empty output register implies empty storage.
+    // which arrives late from the port and only selects between them. The
+    // selected hold also sets in_ready of the next cycle. An empty output
+    // register implies empty storage.
     wire [4:0] count_taken = storage_empty ? 5'd0 : count - {4'd0, ~push};
     wire [4:0] count_kept = count + {4'd0, push & out_valid_reg};
     wire       valid_taken = ~storage_empty | push;
     wire       valid_kept = out_valid_reg | push;
-    wire [5:0] occupancy_taken = {1'b0, count_taken} + {5'd0, valid_taken};
-    wire [5:0] occupancy_kept = {1'b0, count_kept} + {5'd0, valid_kept};
-    wire       hold_taken = occupancy_taken >= HOLD_LEVEL;
-    wire       hold_kept = occupancy_kept >= HOLD_LEVEL;
+    wire       hold_taken = count_taken != 5'd0;
+    wire       hold_kept = count_kept != 5'd0;
 
     wire [4:0] count_next = out_ready ? count_taken : count_kept;
     wire       out_valid_next = out_ready ? valid_taken : valid_kept;
@@ -78,7 +76,7 @@ module nat_output_fifo #(
     // STORAGE
     // Every pushed beat is written at the write pointer, which is always free
     // then, and the pointer moves only when the beat stays. This keeps
-    // out_ready off the enables of the 6,144 storage flops.
+    // out_ready off the enables of the 6,656 storage flops.
     wire [DEPTH*512-1:0] storage_bits;
 
     genvar entry;
@@ -134,7 +132,7 @@ module nat_output_fifo #(
 
     assign out_valid = out_valid_reg;
     assign out_data = out_data_reg;
-    assign output_hold = hold_reg;
+    assign output_hold_next = hold_next;
     assign release_beat_ok = ~hold_reg;
 
 endmodule
