@@ -305,11 +305,14 @@ registers. A slot reads a row in a bank cycle that no sweep, lane read or
 write candidate needs, and its read resolves at S6 like a lookup. A visit
 cancels when a live window or history entry touches the row, when a lane
 read of the row is in S2 to S5, or when S6 changed the row in the
-previous cycle. Otherwise it frees every aged valid context of the row and
-the first aged pending one, whose list goes to the release engine as
-``DROP_AGED``. A row that keeps an aged context is revisited once the
-visit's own change has left the window and the history (up to four rows
-wait, and a revisit takes the place of a visit of slot A).
+previous cycle for a lane or for either slot. Such a change is not yet in
+the window when the visit's window check is registered at S5. Otherwise
+the visit frees every aged valid context of the row and the first aged
+pending one, whose list goes to the release engine as ``DROP_AGED``. A row
+that keeps an aged context is revisited once the visit's own change has
+left the window and the history (up to four rows wait, and a revisit
+takes the place of a visit of slot A). A row that already waits is not
+queued again, and its wait starts over.
 
 The scrubber frees only through spare window entries. A visit takes an
 entry at S6, and only where the claims of the beat accepted in that cycle

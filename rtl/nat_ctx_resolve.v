@@ -344,15 +344,16 @@ module nat_ctx_resolve (
 
     // S5 SCRUB SLOTS
     // A scrub cancels when a lane reads its row from S2 on, when the window
-    // or the history holds a change of the row, or when S6 changed the row in
-    // the cycle before. Lanes issued with a scrub use other banks.
+    // or the history holds a change of the row, or when a lane or a scrub
+    // changed the row at S6 in the cycle before. Lanes issued with a scrub,
+    // and the other scrub, use other banks.
     reg [3:0] r5_scrub_free [0:1];
     reg [3:0] r5_scrub_select [0:1];
     reg       r5_scrub_more [0:1];
     reg [6:0] r5_scrub_head [0:1];
     reg [6:0] r5_scrub_tail [0:1];
     reg       r5_scrub_busy [0:1];
-    reg [1:0] r5_scrub_same [0:1];
+    reg [3:0] r5_scrub_same [0:1];     // row of lanes 0 and 1, scrubs A and B at S6
 
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_scrub_merge
@@ -389,6 +390,8 @@ module nat_ctx_resolve (
                 r5_scrub_busy[s] <= in_flight | scrub_row_busy[s];
                 r5_scrub_same[s][0] <= (s6_bank[2:0] == bank) & (s6_row[7:0] == row);
                 r5_scrub_same[s][1] <= (s6_bank[5:3] == bank) & (s6_row[15:8] == row);
+                r5_scrub_same[s][2] <= (s6_scrub_bank[2:0] == bank) & (s6_scrub_row[7:0] == row);
+                r5_scrub_same[s][3] <= (s6_scrub_bank[5:3] == bank) & (s6_scrub_row[15:8] == row);
             end
         end
     endgenerate
@@ -399,6 +402,18 @@ module nat_ctx_resolve (
     // row left with an aged context is visited again.
     wire [1:0] scrub_done;
     wire [1:0] scrub_more;
+    reg  [1:0] previous_scrub;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            previous_scrub <= 2'd0;
+        end else begin
+            previous_scrub <= scrub_done;
+        end
+    end
+
+    // Changes made at S6 in the last cycle, lanes 0 and 1, scrubs A and B
+    wire [3:0] previous_change = {previous_scrub, previous_valid[1], previous_valid[0]};
 
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_scrub
@@ -406,7 +421,7 @@ module nat_ctx_resolve (
             wire [7:0] row = s6_scrub_row[s*8 +: 8];
             wire       issuing_0 = flight_valid[0] & (flight_bank[2:0] == bank) & (flight_row[7:0] == row);
             wire       issuing_1 = flight_valid[1] & (flight_bank[5:3] == bank) & (flight_row[15:8] == row);
-            wire       changed_before = (previous_valid[0] & r5_scrub_same[s][0]) | (previous_valid[1] & r5_scrub_same[s][1]);
+            wire       changed_before = |(previous_change & r5_scrub_same[s]);
             wire       clear = s6_scrub[s] & ~r5_scrub_busy[s] & ~changed_before & ~issuing_0 & ~issuing_1;
             wire       go = clear & scrub_create_ok;
             wire [3:0] pending = scrub_push_ok ? r5_scrub_select[s] : 4'd0;

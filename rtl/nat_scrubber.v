@@ -18,6 +18,8 @@ module nat_scrubber (
     // A row that keeps an aged context after a visit is read again once the
     // visit's own change has left the window and the history. Up to four
     // rows wait, and a row that finds no place waits for the next pass.
+    // A row that already waits is not taken twice, since two revisits of one
+    // row would resolve in consecutive cycles. Its wait starts over instead.
     localparam REVISITS = 4;
     localparam REVISIT_DELAY = 4'd10;
 
@@ -58,8 +60,30 @@ module nat_scrubber (
         request_row <= revisit_row;
     end
 
-    wire [REVISITS-1:0] take_0 = request[0] ? slot_0 : {REVISITS{1'b0}};
-    wire [REVISITS-1:0] take_1 = request[1] ? (request[0] ? slot_1 : slot_0) : {REVISITS{1'b0}};
+    wire [10:0] request_place_0 = {request_row[7:0], request_bank[2:0]};
+    wire [10:0] request_place_1 = {request_row[15:8], request_bank[5:3]};
+    wire [10:0] visit_place_0 = {revisit_row[7:0], revisit_bank[2:0]};
+    wire [10:0] visit_place_1 = {revisit_row[15:8], revisit_bank[5:3]};
+
+    // The rows of the S6 visits are compared with the places of the next
+    // cycle, so that only the registered matches reach the takes.
+    reg  [REVISITS-1:0] known_0;
+    reg  [REVISITS-1:0] known_1;
+    reg  [10:0]         place_next [0:REVISITS-1];
+
+    wire [REVISITS-1:0] waits_0 = {REVISITS{request[0]}} & waiting & known_0;
+    wire [REVISITS-1:0] waits_1 = {REVISITS{request[1]}} & waiting & known_1;
+    wire                new_0 = request[0] & ~(|waits_0);
+    wire                new_1 = request[1] & ~(|waits_1);
+    wire [REVISITS-1:0] take_0 = new_0 ? slot_0 : waits_0;
+    wire [REVISITS-1:0] take_1 = new_1 ? (new_0 ? slot_1 : slot_0) : waits_1;
+
+    always @(posedge clk) begin
+        for (r = 0; r < REVISITS; r = r + 1) begin
+            known_0[r] <= place_next[r] == visit_place_0;
+            known_1[r] <= place_next[r] == visit_place_1;
+        end
+    end
 
     always @(posedge clk) begin
         for (r = 0; r < REVISITS; r = r + 1) begin
@@ -77,10 +101,10 @@ module nat_scrubber (
         for (r = 0; r < REVISITS; r = r + 1) begin
             if (take_0[r]) begin
                 delay[r] <= REVISIT_DELAY;
-                place[r] <= {request_row[7:0], request_bank[2:0]};
+                place[r] <= request_place_0;
             end else if (take_1[r]) begin
                 delay[r] <= REVISIT_DELAY;
-                place[r] <= {request_row[15:8], request_bank[5:3]};
+                place[r] <= request_place_1;
             end else if (delay[r] != 4'd0) begin
                 delay[r] <= delay[r] - 4'd1;
             end
@@ -112,14 +136,12 @@ module nat_scrubber (
     // The places offered next cycle are formed from the next state for both
     // outcomes of the A visit, so the arbiter sees registers only.
     reg  [REVISITS-1:0] due;
-    reg  [10:0]         place_next [0:REVISITS-1];
     integer             n;
 
     always @(*) begin
         for (n = 0; n < REVISITS; n = n + 1) begin
             due[n] = waiting[n] & ~take_0[n] & ~take_1[n] & (delay[n] <= 4'd1);
-            place_next[n] = take_0[n] ? {request_row[7:0], request_bank[2:0]} :
-                            take_1[n] ? {request_row[15:8], request_bank[5:3]} : place[n];
+            place_next[n] = take_0[n] ? request_place_0 : take_1[n] ? request_place_1 : place[n];
         end
     end
 
