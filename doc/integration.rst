@@ -155,9 +155,11 @@ traffic and every core-side register. Neither reset replays an earlier
 APB write. While ``core_rst_n`` is low, ``in_ready`` and ``out_valid`` are
 low. An access to a core-side register that is pending when ``core_rst_n``
 falls ends with ``apb_pslverr``. One that starts while it is low is
-carried out if ``core_rst_n`` rises within two ``apb_clk`` cycles after its
-setup phase. If it rises more than three cycles after, the access ends with
-``apb_pslverr`` after four wait states. In between, either can happen.
+carried out if ``core_rst_n`` rises within one ``apb_clk`` cycle after its
+setup phase begins. If it rises more than two cycles after, the access ends
+with ``apb_pslverr`` after four wait states. In between, either can happen.
+If the access was set up within two cycles after ``apb_rst_n`` rose, these
+cycles and wait states can count from up to two cycles later.
 
 Supply and power
 ----------------

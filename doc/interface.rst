@@ -388,9 +388,10 @@ Registers
 
 APB3 slave, 32-bit. ``ID`` and unmapped addresses answer with zero wait
 states, and every other register, which lives in the core, with three. An
-access set up while ``core_rst_n`` is low or within two ``apb_clk`` cycles
-after either reset rises, or one that a core reset cuts, can take up to
-four more. Reads of unmapped addresses return 0 with ``apb_pslverr``.
+access set up while ``core_rst_n`` is low or within three ``apb_clk``
+cycles after it rises can take up to four more. One set up within two
+cycles after ``apb_rst_n`` rises can take up to two more, and up to six if
+both apply. Reads of unmapped addresses return 0 with ``apb_pslverr``.
 Writes to them are ignored and end with ``apb_pslverr``. Bits that the
 table does not list read 0 and ignore writes. Writes to read-only
 registers are ignored and end with ``apb_pslverr``.
@@ -520,10 +521,12 @@ low. While ``apb_rst_n`` is low, ``apb_pready`` is low. After
 once the init sweep has written every row free, and ``STATUS`` [0] is set.
 An APB access that is in progress when ``core_rst_n`` falls ends with
 ``apb_pslverr`` (``ID`` aside). One that starts while it is low is carried
-out if ``core_rst_n`` rises within two ``apb_clk`` cycles after its setup
-phase. If it rises more than three cycles after, the access ends with
-``apb_pslverr`` after four wait states. In between, either can happen. An
-access that was in progress when ``apb_rst_n`` fell gets no response. Its
+out if ``core_rst_n`` rises within one ``apb_clk`` cycle after its setup
+phase begins. If it rises more than two cycles after, the access ends with
+``apb_pslverr`` after four wait states. In between, either can happen. If
+the access was set up within two cycles after ``apb_rst_n`` rose, these
+cycles and wait states can count from up to two cycles later. An access
+that was in progress when ``apb_rst_n`` fell gets no response. Its
 write may or may not have reached the core, but it is carried out at most
 once. Neither reset replays an earlier APB write.
 

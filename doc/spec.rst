@@ -473,14 +473,19 @@ Each domain combines its own synchronized reset with a synchronized copy
 of the other domain's, which gives it a link reset. A reset of either side
 asserts the link reset in both domains at once, since both synchronizers
 assert asynchronously. While either link reset is active, the request and
-acknowledge toggles and both their synchronizers are held at 0, the core
-executes no request, and its write strobe is blocked. Both toggles
-therefore restart from 0, no reset makes an edge, and no command is
-replayed, in whichever order the resets are released. An access pending
-when ``core_rst_n`` falls ends with ``apb_pslverr``, also when the core's
-response is already on the bus in that cycle. An access that starts while
-the APB side sees the core in reset waits up to 4 ``apb_clk`` cycles, which
-covers a core reset that has just ended passing both synchronizers, and
+acknowledge toggles and both their synchronizers are held at 0, and the
+core executes no request. Both toggles therefore restart from 0, no reset
+makes an edge, and no command is replayed, in whichever order the resets
+are released. A link reset can fall at any time against the clock of its
+domain, so only these handshake flops take it. The core's write strobe
+comes from the flop of the executing cycle alone, so a write that has begun
+to execute lands whole, and the APB side's transfer logic takes a
+registered copy of the core's reset. An access pending when ``core_rst_n``
+falls ends with ``apb_pslverr``, also when the core's response is already
+on the bus in that cycle. For that case ``apb_pslverr`` alone takes the
+core's reset as it falls. An access that starts while the APB side sees the
+core in reset waits up to 4 ``apb_clk`` cycles, which covers a core reset
+that has just ended passing both synchronizers and the registered copy, and
 then ends with ``apb_pslverr`` if the core is still in reset. Otherwise it
 goes ahead as usual.
 
@@ -488,9 +493,9 @@ The minimum reset lengths are given in the Arnstadt-NAT interface, section
 Resets. Eight ``apb_clk`` cycles cover the two-flop synchronizer of either
 domain (two cycles of the slower clock), the crossing of the reset into the
 other domain that holds the toggles at 0 (two more), and an APB access in
-progress (two), with two cycles to spare. The pipeline needs only that the
-synchronized core reset is active for one core cycle, which it is for more
-than 100.
+progress (three, with the registered copy), with one cycle to spare. The
+pipeline needs only that the synchronized core reset is active for one core
+cycle, which it is for more than 100.
 
 With ``test_mode`` high, clock muxes at both roots put ``scan_clk`` on the
 core and APB trees, the reset synchronizers are bypassed, and the SRAM chip

@@ -39,6 +39,16 @@ module nat_apb_slave (
 
     wire link_rst_n = rst_n && core_ready;
 
+    // Only the handshake flops and apb_pslverr take core_ready as it falls.
+    // The transfer below takes a registered copy, so that a fall close to a
+    // clock edge cannot reach some of its registers at that edge and others
+    // one edge later.
+    reg core_ready_sampled;
+
+    always @(posedge clk) begin
+        core_ready_sampled <= core_ready;
+    end
+
     // ADDRESS DECODE
 
     wire [9:0] word = apb_paddr[11:2];
@@ -51,8 +61,8 @@ module nat_apb_slave (
     // TRANSFER CONTROL
 
     // A core access that finds the core in reset waits a few cycles, long
-    // enough for a core reset that has just ended to pass both synchronizers,
-    // and fails only if the core is still in reset then.
+    // enough for a core reset that has just ended to pass both synchronizers
+    // and the registered copy, and fails only if the core is still in reset then.
     localparam [1:0] HOLD_LIMIT = 2'd3;
 
     reg        waiting;
@@ -62,11 +72,11 @@ module nat_apb_slave (
     reg        core_response;
     wire       pending;
     wire       start = apb_psel && !apb_pready && !waiting && !holding;
-    wire       send = apb_psel && is_core && core_ready && (start || holding);
-    wire       hold = start && is_core && !core_ready;
-    wire       hold_expired = holding && !core_ready && (hold_count == HOLD_LIMIT);
+    wire       send = apb_psel && is_core && core_ready_sampled && (start || holding);
+    wire       hold = start && is_core && !core_ready_sampled;
+    wire       hold_expired = holding && !core_ready_sampled && (hold_count == HOLD_LIMIT);
     wire       finish_local = start && !is_core;
-    wire       finish_core = (waiting && (!pending || !core_ready)) || hold_expired;
+    wire       finish_core = (waiting && (!pending || !core_ready_sampled)) || hold_expired;
 
     nat_toggle_request u_request (
         .clk                (clk),
@@ -113,7 +123,7 @@ module nat_apb_slave (
                 error <= !(is_id && !apb_pwrite);
                 core_response <= 1'b0;
             end else if (finish_core) begin
-                error <= !core_ready || response_error;
+                error <= !core_ready_sampled || response_error;
                 core_response <= 1'b1;
             end
         end
@@ -121,6 +131,8 @@ module nat_apb_slave (
 
     // A core reset that asserts while a core response is on the bus still
     // fails the access, because the core state behind it is being cleared.
+    // The master samples this term in the same cycle, so it takes core_ready
+    // as it falls. No register here reads it.
     assign apb_pslverr = error || (core_response && apb_pready && !core_ready);
 
     // HELD REQUEST
@@ -157,7 +169,7 @@ module nat_apb_slave (
             apb_prdata <= 32'd0;
         end else if (finish_local) begin
             apb_prdata <= (is_id && !apb_pwrite) ? BLOCK_ID : 32'd0;
-        end else if (core_ready) begin
+        end else if (core_ready_sampled) begin
             apb_prdata <= response_rdata;
         end else begin
             apb_prdata <= 32'd0;

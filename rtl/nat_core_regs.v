@@ -107,8 +107,10 @@ module nat_core_regs (
     wire is_pool = (command_addr[9:6] == 4'd1);
     wire is_writable = is_ctrl || is_age_limit || is_bist_start || is_pool;
 
-    // A reset of either side that asserts during execution stops the write
-    wire write_now = executing && link_rst_n && command_write && is_writable;
+    // The link reset can fall at any time against this clock, so only the
+    // handshake flops take it. The strobe comes from executing alone, and a
+    // write that has begun to execute lands whole.
+    wire write_now = executing && command_write && is_writable;
 
     // CONFIGURATION
 

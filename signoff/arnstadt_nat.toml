@@ -79,14 +79,29 @@ reason = "each reset asserts asynchronously and is released through a two-flop s
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stages[1]", "u_apb_reset_sync.stages[1]"]
+to = ["u_regs.u_slave.u_core_reset.stages", "u_regs.u_core.u_apb_reset.stages"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the other side of the handshake, through that side's own synchronizer"
+reason = "each domain's synchronized reset clears the two-flop synchronizer of the other domain's link reset asynchronously, and reaches nothing else in that domain"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n", "u_core_reset_sync.stages[1]", "u_apb_reset_sync.stages[1]"]
-modes = ["bist", "shift"]
-reason = "BIST has the functional reset paths, which func judges; in shift, test mode bypasses the reset synchronizers so that scan drives the resets from the pins"
+modes = ["bist"]
+reason = "BIST has the functional reset paths, which func judges"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stages", "u_regs.u_slave.*", "u_regs.u_core.u_apb_reset.stages", "u_regs.u_core.u_acknowledge.*", "u_regs.u_core.executing", "u_regs.u_core.responding"]
+modes = ["shift"]
+reason = "in shift, test mode bypasses the reset synchronizers so that scan drives apb_rst_n from the pin; in the core it reaches only the handshake flops"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stages", "u_core_port_reset_sync.stages", "g_lane*", "u_bist.*", "u_frag.*", "u_input.*", "u_output.*", "u_pool.*", "u_stats.*", "u_regs.u_core.*", "u_regs.u_slave.u_core_reset.stages", "u_regs.u_slave.u_request.*", "u_regs.u_slave.core_ready_sampled"]
+modes = ["shift"]
+reason = "in shift, test mode bypasses the reset synchronizers so that scan drives core_rst_n from the pin; on the APB side it reaches only the handshake flops and their registered copy of the core reset"
 
 [[crossing]]
 scheme = "synchroniser"
