@@ -33,6 +33,54 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# GATED BRANCHES
+# The latest sinks sit three buffer levels below the clock gates of wide registers (output
+# FIFO entries, rewrite and park stages) at the east end of the band. The tree builder
+# balances there with small buffers that drive long wires, and their slow edges add several
+# ps a level, while the insertion limit has only a few ps to spare. Every buffer below a
+# clock gate whose output edge is slower than 40 ps at the slow corner therefore takes the
+# next larger size, in two rounds, since a faster driver also sharpens the edge at its
+# loads. Memory clock pins hang on no clock gate, so their planned offset is kept.
+set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gated_buffers {}
+set nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+    }
+}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || [lsearch -exact $buffer_sizes [[$load getMaster] getName]] < 0} continue
+        lappend gated_buffers $load
+        lappend nets [[$load findITerm Y] getNet]
+    }
+}
+set slow_edge 40.0
+set upsized 0
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set changes {}
+    foreach inst $gated_buffers {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $buffer_sizes $master]
+        if {$size == [llength $buffer_sizes] - 1} continue
+        set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+        if {$slew > $slow_edge} {
+            lappend changes $inst [lindex $buffer_sizes [expr {$size + 1}]]
+        }
+    }
+    foreach {inst master} $changes {
+        replace_cell [get_cells [$inst getName]] $master
+        incr upsized
+    }
+}
+puts "cts: [llength $gated_buffers] buffers below clock gates, $upsized upsizes for edges over $slow_edge ps"
+
 # CLOCK TRUNK
 # The core clock runs from its root at the northwest corner of the band to the tree's first
 # branch point on a trunk of wide, widely spaced wire on M6 and M7, which the router already
