@@ -245,6 +245,71 @@ Second review
        beat with the park buffer nearly full) and ``hazards`` (lane 0 parks
        a fragment that lane 1's first fragment releases in the same beat).
 
+Defects of release 1.0
+----------------------
+
+Four defects were found in release 1.0's RTL after it was laid out. They are
+mended in release 1.1, and each has a test that fails on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Beats that split at S2 overflowed the output FIFO during a stall of
+       ``out_ready``. The hold was sized for 11 input beats in flight, but
+       a split beat reaches the FIFO as two output beats, so a stall of 14
+       cycles or more in a stream of split beats lost twelve descriptors.
+     - serious
+     - The hold rises with the first stored beat, ``in_ready`` is low in
+       every cycle that begins with one, and the depth is counted in output
+       beats: 13 entries (Arnstadt-NAT specification, section Output FIFO).
+     - Bench run ``backpressure`` (streams in which every beat splits, with
+       stalls of 13, 14, 20 and 40 cycles, and mixed traffic with
+       ``out_ready`` low 13 cycles in every 39).
+   * - D2
+     - A list aged out by the scrubber was released twice. A row that waited
+       for a revisit was queued again, its two revisits resolved in
+       consecutive cycles, and the second did not see the first one's free,
+       so the fragment left twice and its park entry was freed twice.
+     - serious
+     - A visit also cancels when a scrub slot changed the row at S6 in the
+       previous cycle, and a row that already waits is not queued again
+       (section Scrubber).
+     - Bench run ``ageing`` (60 aged pending contexts while ``out_ready``
+       is high one cycle in every 400 and traffic waits).
+   * - D3
+     - A descriptor accepted in the cycle after a one-cycle stall of
+       ``out_ready`` left 14 cycles after acceptance, since ``in_ready``
+       followed the registered hold and the latency budget did not count
+       the beat that the stall left in the output.
+     - serious
+     - No beat is accepted in a cycle that begins with a stored beat, so an
+       accepted beat never waits behind one (sections Pipeline and Output
+       FIFO).
+     - Bench run ``backpressure`` (one-cycle stalls at eight phases of a
+       stream of split beats) and ``latency_cycles`` of every run.
+   * - D4
+     - An APB reset alone could tear a core register write. The link reset,
+       which the APB reset clears asynchronously, fed the write strobe of
+       ``AGE_LIMIT``, ``CTRL``, ``BIST_START`` and the pool entries' clock
+       gates, so a fall near the clock edge could land some bits of a write.
+       The APB side took the core's reset the same way.
+     - serious
+     - The write strobe comes from the executing flop alone, and the APB
+       transfer logic takes a registered copy of the core's reset. Only the
+       handshake flops take a link reset as it falls (section Clocks,
+       resets and test).
+     - The sign-off's crossing check in ``shift``, whose reset entries name
+       the handshake flops that each raw reset may reach. It fails on
+       release 1.0's netlist, where both resets reach register write
+       logic. A two-state simulation cannot show the tear.
+
 Open items
 ----------
 

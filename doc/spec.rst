@@ -748,6 +748,10 @@ Writing the models, we had to decide the following:
 - In the models the scrubber takes one window entry when its read issues,
   frees through it, and waits while a beat waits at S2. In the RTL a visit
   takes a spare entry at S6 (section Scrubber).
+- The models have one scrub in flight at a time and no revisit queue. The
+  RTL's two slots and its revisits can change one row in consecutive
+  cycles, so the cancel on a scrub's own change of the previous cycle is
+  checked by the bench alone (run ``ageing``).
 - A list dropped by the scrubber or a BIST flush may still be in the
   release queue when the same key's first fragment inserts a new valid
   context. That is allowed, since the order of released fragments is free.
@@ -800,7 +804,9 @@ Verification
 The self-checking testbench is written from this specification and the
 Arnstadt-NAT interface by another author than the RTL, with its own
 transaction-level reference model. Every run reports the worst latency of
-a descriptor that does not park.
+a descriptor that does not park, taken over the descriptors that saw
+``out_ready`` high from their acceptance until they left, also those
+accepted straight after a stall.
 
 .. list-table::
    :header-rows: 1
@@ -828,9 +834,15 @@ a descriptor that does not park.
      - full rows, ageing at and past the limit, refresh, scrubber off and
        on, timestamp wrap, lane-1 lookups of aged contexts every fifth
        cycle while the scrubber visits their rows, which must all find the
-       context live
+       context live, and twice 60 aged pending contexts of one fragment
+       each in rows of the odd banks while ``out_ready`` is high one cycle
+       in every 400 and unfragmented traffic waits, whose fragments must
+       each leave once as ``DROP_AGED``
    * - ``backpressure``
-     - ``out_ready`` in bursts and random at 30% and 85%
+     - ``out_ready`` in bursts, random at 30% and 85%, and low 13 cycles
+       in every 39 on mixed traffic with split beats. Streams in which
+       every beat splits meet a stall of one cycle at eight phases and
+       stalls of 13, 14, 20 and 40 cycles
    * - ``registers``
      - registers and the pool table over APB
    * - ``resets``

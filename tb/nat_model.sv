@@ -187,7 +187,6 @@ package nat_model_pkg;
     bit [15:0]     rest;
     longint        accept_cycle;
     bit [15:0]     accept_ts;
-    bit            clean;
     record_state_t state;
     nat_list       list;
     descriptor_t   out;
@@ -358,14 +357,13 @@ package nat_model_pkg;
     endfunction
 
     // ACCEPT
-    function void accept(nat_record record, longint cycle, bit [15:0] ts, bit clean);
+    function void accept(nat_record record, longint cycle, bit [15:0] ts);
       nat_event item = new();
       if (records.exists(record.in.pkt_handle))
         fail($sformatf("bench reused handle %h", record.in.pkt_handle));
       records[record.in.pkt_handle] = record;
       record.accept_cycle = cycle;
       record.accept_ts = ts;
-      record.clean = clean;
       record.state = REC_QUEUED;
       item.kind = EVENT_DESCRIPTOR;
       item.record = record;
@@ -713,7 +711,12 @@ package nat_model_pkg;
         return;
       end
       record = records[out.pkt_handle];
-      if (record.state == REC_LEFT || record.state == REC_LOST || record.state == REC_NEW || record.waiting) begin
+      if (record.state == REC_LEFT) begin
+        fail($sformatf("handle %h left again at cycle %0d as %s, after it left at cycle %0d as %s", out.pkt_handle,
+                       cycle, status_name(out.status), record.out_cycle, status_name(record.out.status)));
+        return;
+      end
+      if (record.state == REC_LOST || record.state == REC_NEW || record.waiting) begin
         fail($sformatf("handle %h left at cycle %0d but was not expected (left before, lost or never accepted)",
                        out.pkt_handle, cycle));
         return;
@@ -770,14 +773,14 @@ package nat_model_pkg;
         end
         record.state = REC_LEFT;
         compare(record, expected(record, status, translate, address, port, l4));
-        if (record.clean && last_stall < record.accept_cycle) begin
+        if (last_stall < record.accept_cycle) begin
           int latency = int'(cycle - record.accept_cycle);
           latency_samples++;
           if (latency > worst_latency)
             worst_latency = latency;
           if (latency > 13)
-            fail($sformatf("handle %h latency %0d cycles (accepted %0d)", out.pkt_handle, latency,
-                           record.accept_cycle));
+            fail($sformatf("handle %h latency %0d cycles (accepted %0d, out_ready high since)", out.pkt_handle,
+                           latency, record.accept_cycle));
         end
         recheck_waiting();
       end

@@ -163,29 +163,43 @@ module nat_tb;
   end
 
   // OUTPUT READY AND TIMESTAMP
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_BURSTS, READY_PERIODIC} ready_mode_t;
   ready_mode_t ready_mode = READY_HIGH;
   int          ready_percent = 50;
   int          burst_left = 0;
   bit          burst_level = 1;
+  int          ready_period = 39;
+  int          ready_low = 13;
+  int          ready_phase = 0;
+  int          stall_left = 0;
   int          ts_step = 0;
   int          ts_jump = 0;
 
+  // A stall of stall_left cycles goes ahead of every mode
   always @(negedge core_clk) begin
-    case (ready_mode)
-      READY_HIGH:
-        out_ready <= 1'b1;
-      READY_RANDOM:
-        out_ready <= random.chance(ready_percent);
-      default: begin
-        if (burst_left == 0) begin
-          burst_level = !burst_level;
-          burst_left = burst_level ? random.range(1, 40) : random.range(1, random.chance(20) ? 120 : 12);
+    if (stall_left > 0) begin
+      out_ready <= 1'b0;
+      stall_left--;
+    end else begin
+      case (ready_mode)
+        READY_HIGH:
+          out_ready <= 1'b1;
+        READY_RANDOM:
+          out_ready <= random.chance(ready_percent);
+        READY_PERIODIC: begin
+          out_ready <= ready_phase >= ready_low;
+          ready_phase = (ready_phase + 1) % ready_period;
         end
-        burst_left--;
-        out_ready <= burst_level;
-      end
-    endcase
+        default: begin
+          if (burst_left == 0) begin
+            burst_level = !burst_level;
+            burst_left = burst_level ? random.range(1, 40) : random.range(1, random.chance(20) ? 120 : 12);
+          end
+          burst_left--;
+          out_ready <= burst_level;
+        end
+      endcase
+    end
     ts_now <= ts_now + 16'(ts_step) + 16'(ts_jump);
     ts_jump = 0;
   end
@@ -193,9 +207,7 @@ module nat_tb;
   // MONITOR
   longint    out_beats = 0;
   longint    last_stall = -1;
-  int        quiet_cycles = 0;
   int        silent_cycles = 0;
-  bit        calm = 1;
   bit        previous_valid = 0;
   bit        previous_taken = 0;
   logic [511:0] previous_data = '0;
@@ -238,7 +250,7 @@ module nat_tb;
       if (current != null) begin
         for (int lane = 0; lane < 2; lane++)
           if (current.lanes[lane] != null) begin
-            model.accept(current.lanes[lane], cycle, ts_now, calm && out_ready);
+            model.accept(current.lanes[lane], cycle, ts_now);
             accepted_descriptors++;
             if (first_accept_cycle < 0)
               first_accept_cycle = cycle;
@@ -272,18 +284,10 @@ module nat_tb;
     else
       silent_cycles++;
 
-    // latency is judged only from a drained block with out_ready held high
-    if (!out_ready) begin
+    // Latency is judged where out_ready stayed high from the accepting cycle
+    // on, also straight after a stall.
+    if (!out_ready)
       last_stall = cycle;
-      calm = 0;
-      quiet_cycles = 0;
-    end else if (out_valid === 1'b1) begin
-      quiet_cycles = 0;
-    end else begin
-      quiet_cycles++;
-      if (quiet_cycles >= 16)
-        calm = 1;
-    end
   end
 
   always @(posedge apb_clk)
@@ -1210,7 +1214,7 @@ module nat_tb;
     bit [87:0] pending_keys [$];
     bit [10:0] full_index;
     bit [10:0] mixed_index;
-    cycle_limit = 60000;
+    cycle_limit = 120000;
     ts_step = 0;
     start(8);
 
@@ -1333,6 +1337,60 @@ module nat_tb;
 
     scrub_against_lane1();
     check_counters("ageing after scrubs against lane 1");
+
+    for (int round = 0; round < 2; round++)
+      aged_lists_against_stalls(50);
+    check_counters("ageing after aged lists against stalls");
+  endtask
+
+  // Sixty aged pending contexts of one fragment each while out_ready is high
+  // one cycle in every 400 and unfragmented traffic waits at the input. The
+  // release queue stays full, so the scrubber keeps the aged contexts and
+  // revisits their rows. The rows are in the odd banks, where slot B's pass
+  // and the revisits in place of slot A can both visit a row. Each parked
+  // fragment must leave once as DROP_AGED, and the park buffer must then
+  // still hold and release 120 fragments.
+  task automatic aged_lists_against_stalls(int beats);
+    bit [10:0] rows [$];
+    nat_record stream [$];
+    full_scrub();
+    set_age_limit(8'h00);
+    while (rows.size() < 60) begin
+      bit [10:0] index = {3'(2 * random.range(0, 3) + 1), 8'(random.range(0, 255))};
+      if (model.row_count[index] == 0 && !(index inside {rows})) begin
+        rows.push_back(index);
+        stream.push_back(later_fragment(steered_key(index, random_proto()), random.range(1, 8), random.chance(50)));
+      end
+    end
+    send_stream(stream);
+    wait_quiet();
+    if (model.open_parked != 60)
+      fail($sformatf("bench: %0d fragments parked, wanted 60", model.open_parked));
+
+    ts_jump = 2 * 256;
+    wait_cycles(4);
+    model.scrub_all();
+    stream.delete();
+    repeat (2 * beats)
+      stream.push_back(unfragmented(random_key(random_proto())));
+    ready_mode = READY_PERIODIC;
+    ready_period = 400;
+    ready_low = 399;
+    ready_phase = 0;
+    send_stream(stream);
+    wait_sent();
+    // The aged lists leave within a scrub pass once the output runs.
+    ready_mode = READY_HIGH;
+    wait_cycles(SCRUB_PERIOD + 40);
+    wait_quiet();
+
+    set_age_limit(8'h10);
+    stream.delete();
+    repeat (40)
+      later_parts(stream, random_key(random_proto()), 4);
+    send_stream(stream);
+    wait_quiet();
+    release_open_lists();
   endtask
 
   // Later fragments of an aged context come in lane 1 every fifth cycle, one
@@ -1393,10 +1451,84 @@ module nat_tb;
   endtask
 
   // OUTPUT BACKPRESSURE
+  bit [87:0] split_keys [$];
+
+  // Valid contexts for 16 keys in 16 empty rows of one bank
+  task automatic split_contexts();
+    bit [2:0]  bank = 3'(random.range(0, 7));
+    bit [10:0] rows [$];
+    split_keys.delete();
+    while (rows.size() < 16) begin
+      bit [10:0] index = {bank, 8'(random.range(0, 255))};
+      if (model.row_count[index] == 0 && !(index inside {rows})) begin
+        rows.push_back(index);
+        split_keys.push_back(steered_key(index, random_proto()));
+        send_beat(first_fragment(split_keys[$]), null);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Both lanes look up different keys of one bank, so every beat splits and
+  // leaves as two output beats.
+  task automatic send_split_beats(int count);
+    repeat (count) begin
+      int first = random.range(0, 15);
+      int second = (first + random.range(1, 15)) % 16;
+      send_beat(later_fragment(split_keys[first], random.range(1, 8), 0),
+                later_fragment(split_keys[second], random.range(1, 8), 0));
+    end
+  endtask
+
+  // Stream order, with a split beat of the split keys in about percent of the beats
+  task automatic send_with_splits(ref nat_record stream [$], input int percent);
+    int next = 0;
+    while (next < stream.size()) begin
+      if (random.chance(percent)) begin
+        send_split_beats(1);
+        continue;
+      end
+      send_beat(stream[next], next + 1 < stream.size() ? stream[next + 1] : null);
+      next += 2;
+    end
+  endtask
+
+  // out_ready is low for length cycles once beats more output beats have left.
+  // The count is read 1 ps after the edge, once the monitor has taken the beat.
+  task automatic stall_after(int beats, int length);
+    longint target = out_beats + beats;
+    do begin
+      @(posedge core_clk);
+      #(1ps);
+    end while (out_beats < target);
+    stall_left = length;
+  endtask
+
+  task automatic split_stall(int beats, int length);
+    send_split_beats(60);
+    stall_after(beats, length);
+    wait_sent();
+    wait_quiet();
+  endtask
+
+  // Every beat of a split stream reaches the output as two beats. Stalls of
+  // one cycle at eight phases and long stalls must lose no descriptor, and
+  // cost none that is accepted after the stall more than 13 cycles.
+  task automatic split_streams_against_stalls();
+    int lengths [4] = '{13, 14, 20, 40};
+    split_contexts();
+    for (int phase = 0; phase < 8; phase++)
+      split_stall(20 + phase, 1);
+    foreach (lengths[i])
+      split_stall(20, lengths[i]);
+    check_counters("backpressure after split streams");
+  endtask
+
   task automatic test_backpressure();
     nat_record stream [$];
     cycle_limit = 60000;
     start(8);
+    split_streams_against_stalls();
     mixed_traffic(stream, 3000);
     ready_mode = READY_BURSTS;
     send_stream(stream, 3, 5);
@@ -1411,6 +1543,14 @@ module nat_tb;
     mixed_traffic(stream, 2000);
     ready_percent = 85;
     send_stream(stream, 2, 0);
+    wait_sent();
+    stream.delete();
+    mixed_traffic(stream, 2000);
+    ready_mode = READY_PERIODIC;
+    ready_period = 39;
+    ready_low = 13;
+    ready_phase = 0;
+    send_with_splits(stream, 40);
     wait_sent();
     stream.delete();
     ready_mode = READY_HIGH;
