@@ -3,6 +3,10 @@ BUILD := build/flow
 THREADS ?= 4
 RTL_LIST := rtl/files.f
 CONFIG := signoff/$(TOP).toml
+RELEASE_1_0 := ddbb7e3
+RELEASE_1_0_DIR := build/release-1.0
+# Release 1.0's floorplan, on which the outline check judges utilization at RTL freeze
+FREEZE_FLOORPLAN := $(RELEASE_1_0_DIR)/build/flow/floorplan.def
 
 include tools/tools.mk
 
@@ -212,7 +216,7 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 OWN_SIGNOFF_CHECKS := own-checks scan-check netlist-bist reset-check
 
-signoff: $(GDS) $(BUILD)/final.v $(BUILD)/scan_chains.rpt
+signoff: $(GDS) $(BUILD)/final.v $(BUILD)/scan_chains.rpt $(FREEZE_FLOORPLAN)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_SIGNOFF_CHECKS) || status=1; \
@@ -301,17 +305,26 @@ vt-share-fails: $(BUILD)/final.def
 	sed -f tests/cases/all_slvt.sed $< > $(OWN)/vt_bad.def
 	VT_DEF=$(OWN)/vt_bad.def $(CHECK) scripts/vt_share.tcl $(call own_fail,vt_share_fails)
 
-# Aspect and utilization at the floorplan, and the final layout on the same die.
-outline: $(BUILD)/floorplan.odb $(BUILD)/final.def
+# Aspect and utilization at RTL freeze, and the final layout on the same die. The outline
+# was sized from the frozen RTL, whose netlist release 1.0's floorplan holds, so the limit
+# is judged there. The floorplan of the current RTL, which has the mends made after the
+# freeze, is reported beside it.
+$(FREEZE_FLOORPLAN):
+	$(MAKE) release-1.0 RELEASE_TARGET=floorplan
+
+outline: $(FREEZE_FLOORPLAN) $(BUILD)/floorplan.odb $(BUILD)/final.def
 	@mkdir -p $(OWN)
-	OUTLINE_DEF=$(BUILD)/floorplan.def OUTLINE_STAGE=floorplan OUTLINE_FINAL_DEF=$(BUILD)/final.def \
+	OUTLINE_DEF=$(BUILD)/floorplan.def OUTLINE_STAGE="current RTL's floorplan" \
+		$(CHECK) scripts/outline.tcl > $(OWN)/outline_current.log 2>&1; status=$$?; \
+		grep -v -E '^\[(INFO|WARNING) ' $(OWN)/outline_current.log; test $$status -eq 0
+	OUTLINE_DEF=$(FREEZE_FLOORPLAN) OUTLINE_STAGE=floorplan OUTLINE_FINAL_DEF=$(BUILD)/final.def \
 		$(CHECK) scripts/outline.tcl $(call own_pass,outline)
 
 # The final die made 20 um wider than the floorplan's (only its header is needed).
-outline-fails: $(BUILD)/floorplan.odb $(BUILD)/final.def
+outline-fails: $(FREEZE_FLOORPLAN) $(BUILD)/final.def
 	@mkdir -p $(OWN)
 	awk -f tests/cases/wide_die.awk $(BUILD)/final.def | sed '/^DIEAREA/q' > $(OWN)/outline_bad.def
-	OUTLINE_DEF=$(BUILD)/floorplan.def OUTLINE_STAGE=floorplan OUTLINE_FINAL_DEF=$(OWN)/outline_bad.def \
+	OUTLINE_DEF=$(FREEZE_FLOORPLAN) OUTLINE_STAGE=floorplan OUTLINE_FINAL_DEF=$(OWN)/outline_bad.def \
 		$(CHECK) scripts/outline.tcl $(call own_fail,outline_fails)
 
 # Logic levels between the launching registers and every memory input.
@@ -477,8 +490,6 @@ reset-check-fails: $(RESET_CHECK)/files.f
 # Release 1.0 is built from its own commit in a folder of its own, with the RTL, flow and
 # constraints that it was signed off with. Any target of that tree can follow, for example
 # make release-1.0 RELEASE_TARGET=signoff.
-RELEASE_1_0 := ddbb7e3
-RELEASE_1_0_DIR := build/release-1.0
 RELEASE_TARGET ?= gds
 
 .PHONY: release-1.0

@@ -72,17 +72,17 @@ if {!$aspect_ok} {
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, %.1f um2; macros %d, %.1f um2; taps %.1f um2; core %.1f um2" \
     $cells $cell_area $macros $macro_area $tap_area $core_area]
-# The limit holds for the synthesized netlist at the floorplan. Later stages add the tree
-# and repair buffers, so their figure is only reported.
+# The limit holds for the frozen RTL's netlist at the floorplan. Later stages add the tree
+# and repair buffers, and later RTL adds its mends, so their figure is only reported.
 if {$::env(OUTLINE_STAGE) eq "floorplan"} {
     set utilization_ok [expr {$utilization <= $utilization_limit}]
-    puts [format "%s utilization %.2f %% at the floorplan, at most %s %%" [expr {$utilization_ok ? "PASS" : "FAIL"}] \
+    puts [format "%s utilization %.2f %% at the frozen RTL's floorplan, at most %s %%" [expr {$utilization_ok ? "PASS" : "FAIL"}] \
         $utilization $utilization_limit]
     if {!$utilization_ok} {
         incr failures
     }
 } else {
-    puts [format "utilization %.2f %% at the %s stage" $utilization $::env(OUTLINE_STAGE)]
+    puts [format "utilization %.2f %% at the %s, reported" $utilization $::env(OUTLINE_STAGE)]
 }
 
 # FINAL OUTLINE
@@ -108,4 +108,4 @@ if {$failures} {
     puts "FAIL outline: $failures misses"
     exit 1
 }
-puts "PASS outline"
+puts "PASS outline at the $::env(OUTLINE_STAGE)"

@@ -211,7 +211,7 @@ name = "outline_wide_die"
 build = "awk -f tests/cases/wide_die.awk build/flow/final.def > build/flow/final_bad.def && bash tests/cases/plant.sh build/flow/final.def build/flow/final_bad.def"
 command = "make outline"
 says = "FAIL outline:"
-needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/floorplan.def", "build/flow/final.def"]
+needs = ["build/flow/synth.v", "build/flow/*.odb", "build/flow/floorplan.def", "build/flow/final.def", "build/release-1.0/build/flow/floorplan.def"]
 
 [[fault]]
 name = "collar_depth_and_gates"
