@@ -9,7 +9,7 @@ flop inverts the bit that it passes on, and the buffers and inverters that
 timing repair puts on the links can change the parity again. The chain list
 therefore gives the polarity of every flop and of every chain.
 
-Chain 15 begins with the 85 flops of the APB domain. In shift mode the APB
+Chain 15 begins with the 86 flops of the APB domain. In shift mode the APB
 clock tree is far shorter than the core's, so a lockup latch (DLLx1, open
 while the APB clock is low) follows the last APB flop and holds its bit for
 half a shift cycle. The latch adds no stage to the chain and is not listed.

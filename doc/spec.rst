@@ -506,7 +506,7 @@ gates are ICGs whose test enable is ``scan_en``.
 The chains are cut by location after a first placement. Once the clock
 tree is built, each chain is walked leaf by leaf between its first and
 last flop, because a link between two leaves of gated branches needs hold
-buffers and a link within one leaf needs none. The 85 APB flops lead
+buffers and a link within one leaf needs none. The 86 APB flops lead
 chain 15, so that every scan output comes from a core flop, and a lockup
 latch that is open while the APB clock is low follows the last of them.
 The chain list for integration is described in the Arnstadt-NAT scan chain
