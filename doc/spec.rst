@@ -837,7 +837,10 @@ accepted straight after a stall.
        context live, and twice 60 aged pending contexts of one fragment
        each in rows of the odd banks while ``out_ready`` is high one cycle
        in every 400 and unfragmented traffic waits, whose fragments must
-       each leave once as ``DROP_AGED``
+       each leave once as ``DROP_AGED``; six rows with two aged pending
+       contexts each, whose two fragments must leave within 64 cycles of
+       each other, since the second is freed by a revisit, not a pass
+       later
    * - ``backpressure``
      - ``out_ready`` in bursts, random at 30% and 85%, and low 13 cycles
        in every 39 on mixed traffic with split beats. Streams in which
@@ -857,13 +860,18 @@ accepted straight after a stall.
 
 The bench runs these ten tests as twelve runs (``hazards`` with two
 seeds, ``bist`` once more with a faulty macro), and all twelve pass in run
-k10. The worst latency is 13 cycles in ``workload``, ``out_of_order``,
-both ``hazards`` runs and ``ageing``, so these runs reach the limit, 12 in
-``fragments``, ``registers`` and ``bist``, and 10 in ``unfragmented``.
+b12. The worst latency is 13 cycles in ``workload``, ``out_of_order``,
+both ``hazards`` runs, ``ageing`` and ``backpressure``, so these runs
+reach the limit, 12 in ``fragments``, ``registers``, ``resets`` and
+``bist``, and 10 in ``unfragmented`` and the ``bist`` run with a faulty
+macro.
 
-One change of the release engine cannot be seen at any port, so no run
-can catch it. It gives release slot 1 the port of another staging entry.
-That port goes into R6 only when a released fragment takes slot 1, and
+Two changes of the mutant check's draw cannot be seen at any port, so no
+run can catch them. One is in the classifier: it drops the offset term
+from the first-fragment flag of lane 0, which only selects an insert where
+the offset is already zero, since a nonzero offset selects a lookup first.
+The other gives release slot 1 of the release engine the port of another
+staging entry. That port goes into R6 only when a released fragment takes slot 1, and
 then with the L4 flag low, because a released fragment is a later
 fragment without an L4 header. S8 writes the port into ``l4_sport`` and
 the L4 checksum only where that flag is set, so ``out_data`` keeps the

@@ -1338,9 +1338,69 @@ module nat_tb;
     scrub_against_lane1();
     check_counters("ageing after scrubs against lane 1");
 
+    aged_row_revisits();
+    check_counters("ageing after revisits of rows with two aged lists");
+
     for (int round = 0; round < 2; round++)
       aged_lists_against_stalls(50);
     check_counters("ageing after aged lists against stalls");
+  endtask
+
+  // A visit frees only the first aged pending context of a row, and the row
+  // is visited again once the visit's own change has left the window and
+  // the history (Arnstadt-NAT specification, section Scrubber), not a pass
+  // later. Six rows, in random banks and at least 17 rows apart so that
+  // their revisits do not wait for each other, each hold two pending
+  // contexts of one parked fragment. Both fragments of a row must leave as
+  // DROP_AGED within REVISIT_BOUND cycles of each other, against 1,024
+  // cycles for a pass at idle input.
+  localparam int REVISIT_BOUND = 64;
+
+  task automatic aged_row_revisits();
+    bit [10:0] rows [$];
+    nat_record stream [$];
+    longint    widest;
+    full_scrub();
+    set_age_limit(8'h00);
+    for (int i = 0; i < 6; i++) begin
+      bit [10:0] index;
+      do
+        index = {3'(random.range(0, 7)), 8'(20 * i + random.range(0, 3))};
+      while (model.row_count[index] != 0);
+      rows.push_back(index);
+      for (int k = 0; k < 2; k++)
+        stream.push_back(later_fragment(steered_key(index, random_proto()), random.range(1, 8), random.chance(50)));
+    end
+    send_stream(stream);
+    wait_quiet();
+    if (model.open_parked != 12)
+      fail($sformatf("bench: %0d fragments parked, wanted 12", model.open_parked));
+
+    ts_jump = 2 * 256;
+    wait_cycles(4);
+    model.scrub_all();
+    wait_cycles(2 * SCRUB_PERIOD + 40);
+    wait_quiet();
+    widest = 0;
+    foreach (rows[i]) begin
+      nat_record first = stream[2 * i];
+      nat_record second = stream[2 * i + 1];
+      longint apart = first.out_cycle - second.out_cycle;
+      if (first.state != REC_LEFT || second.state != REC_LEFT)
+        fail($sformatf("row %h: aged fragments %h and %h have not both left", rows[i], first.in.pkt_handle,
+                       second.in.pkt_handle));
+      else if (apart > REVISIT_BOUND || apart < -REVISIT_BOUND)
+        fail($sformatf("row %h: aged fragments %h and %h left at cycles %0d and %0d, more than %0d apart",
+                       rows[i], first.in.pkt_handle, second.in.pkt_handle, first.out_cycle, second.out_cycle,
+                       REVISIT_BOUND));
+      else if (first.out.status != DROP_AGED || second.out.status != DROP_AGED)
+        fail($sformatf("row %h: aged fragments %h and %h left as %s and %s", rows[i], first.in.pkt_handle,
+                       second.in.pkt_handle, status_name(first.out.status), status_name(second.out.status)));
+      else if ((apart < 0 ? -apart : apart) > widest)
+        widest = apart < 0 ? -apart : apart;
+    end
+    $display("revisits: the two aged fragments of a row left at most %0d cycles apart", widest);
+    set_age_limit(8'h10);
   endtask
 
   // Sixty aged pending contexts of one fragment each while out_ready is high
