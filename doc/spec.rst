@@ -837,10 +837,10 @@ accepted straight after a stall.
        context live, and twice 60 aged pending contexts of one fragment
        each in rows of the odd banks while ``out_ready`` is high one cycle
        in every 400 and unfragmented traffic waits, whose fragments must
-       each leave once as ``DROP_AGED``; six rows with two aged pending
-       contexts each, whose two fragments must leave within 64 cycles of
-       each other, since the second is freed by a revisit, not a pass
-       later
+       each leave once as ``DROP_AGED``; six rows apart and then one row
+       in four banks, each row with two aged pending contexts, whose two
+       fragments must leave within 64 cycles of each other, since the
+       second is freed by a revisit, not a pass later
    * - ``backpressure``
      - ``out_ready`` in bursts, random at 30% and 85%, and low 13 cycles
        in every 39 on mixed traffic with split beats. Streams in which

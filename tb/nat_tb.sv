@@ -1349,32 +1349,57 @@ module nat_tb;
   // A visit frees only the first aged pending context of a row, and the row
   // is visited again once the visit's own change has left the window and
   // the history (Arnstadt-NAT specification, section Scrubber), not a pass
-  // later. Six rows, in random banks and at least 17 rows apart so that
-  // their revisits do not wait for each other, each hold two pending
-  // contexts of one parked fragment. Both fragments of a row must leave as
-  // DROP_AGED within REVISIT_BOUND cycles of each other, against 1,024
-  // cycles for a pass at idle input.
+  // later. Each chosen row, in the lower half of its bank, holds two
+  // pending contexts of one parked fragment, and both fragments of a row
+  // must leave as DROP_AGED within REVISIT_BOUND cycles of each other,
+  // against 1,024 cycles for a pass at idle input. Spread rows lie at least
+  // 17 rows apart in random banks, so that their revisits do not wait for
+  // each other. Clustered rows are one row in four banks, which a pass
+  // visits within four cycles, so that four rows wait at once, as many as
+  // the scrubber keeps.
   localparam int REVISIT_BOUND = 64;
 
   task automatic aged_row_revisits();
+    aged_rows_revisited(0);
+    aged_rows_revisited(1);
+  endtask
+
+  task automatic aged_rows_revisited(bit clustered);
     bit [10:0] rows [$];
     nat_record stream [$];
     longint    widest;
+    bit [7:0]  row;
+    bit [2:0]  banks [$];
     full_scrub();
     set_age_limit(8'h00);
-    for (int i = 0; i < 6; i++) begin
-      bit [10:0] index;
-      do
-        index = {3'(random.range(0, 7)), 8'(20 * i + random.range(0, 3))};
-      while (model.row_count[index] != 0);
-      rows.push_back(index);
-      for (int k = 0; k < 2; k++)
-        stream.push_back(later_fragment(steered_key(index, random_proto()), random.range(1, 8), random.chance(50)));
+    if (clustered) begin
+      // A row index below 128 that is empty in four banks
+      do begin
+        row = 8'(random.range(0, 127));
+        banks.delete();
+        for (int bank = 0; bank < 8; bank++)
+          if (model.row_count[{3'(bank), row}] == 0)
+            banks.push_back(3'(bank));
+      end while (banks.size() < 4);
+      banks.shuffle();
+      for (int i = 0; i < 4; i++)
+        rows.push_back({banks[i], row});
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        bit [10:0] index;
+        do
+          index = {3'(random.range(0, 7)), 8'(20 * i + random.range(0, 3))};
+        while (model.row_count[index] != 0);
+        rows.push_back(index);
+      end
     end
+    foreach (rows[i])
+      for (int k = 0; k < 2; k++)
+        stream.push_back(later_fragment(steered_key(rows[i], random_proto()), random.range(1, 8), random.chance(50)));
     send_stream(stream);
     wait_quiet();
-    if (model.open_parked != 12)
-      fail($sformatf("bench: %0d fragments parked, wanted 12", model.open_parked));
+    if (model.open_parked != 2 * rows.size())
+      fail($sformatf("bench: %0d fragments parked, wanted %0d", model.open_parked, 2 * rows.size()));
 
     ts_jump = 2 * 256;
     wait_cycles(4);
@@ -1399,7 +1424,10 @@ module nat_tb;
       else if ((apart < 0 ? -apart : apart) > widest)
         widest = apart < 0 ? -apart : apart;
     end
-    $display("revisits: the two aged fragments of a row left at most %0d cycles apart", widest);
+    if (clustered)
+      $display("revisits of clustered rows: the two aged fragments of a row left at most %0d cycles apart", widest);
+    else
+      $display("revisits of spread rows: the two aged fragments of a row left at most %0d cycles apart", widest);
     set_age_limit(8'h10);
   endtask
 
