@@ -431,15 +431,19 @@ registers, at every corner. The tree builder balances every branch to the
 deepest branch behind a clock gate. With LVT buffers that gave 464 ps at SS
 (run k5), and with SLVT buffers and muxes it gives 371 ps in every mode
 (run t4). The trunk from the root to the tree's first branch point runs on
-M6 and M7 (99.8 % of its 244 um, the rest pin access, run k10) at 0.160 um
+M6 and M7 (99.8 % of its 246.5 um, the rest pin access, run k15) at 0.160 um
 width and 0.072 um spacing. The plan's double width, 0.064 um, is not legal
 there: the technology's width table lists 0.032, 0.160, 0.288 um and up, and
 the kit's deck forbids even multiples of the minimum width on M6 and M7
 (rules M6.W.3 and M7.W.3), so the trunk takes the next legal width. It is
 routed first and alone, and the tree's other nets above the leaves also run
-on M6 and M7. Insertion is 379.7 ps at SS in run k10 (record "Closure at
-the frozen outline, run k10"), with the first branch point 7.5 um west of
-the middle of the core, where the tree builder balanced the sinks.
+on M6 and M7. After the tree, every buffer below a clock gate whose output
+edge is slower than 40 ps at SS takes the next size, in two rounds, since
+the tree builder balances the gated branches with small buffers on long
+wires (22 of 740 such buffers in run k15). Insertion is 378.1 ps at SS in
+run k15 (record "Mended RTL of release 1.1"), with the first branch point
+4.7 um west of the middle of the core, where the tree builder balanced the
+sinks.
 
 The SRAMs need 50 ps of hold (55 ps with the double derate of their
 typical-only view), and a register with one collar cell arrives about 52 ps
