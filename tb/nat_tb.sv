@@ -1355,13 +1355,16 @@ module nat_tb;
   // against 1,024 cycles for a pass at idle input. Spread rows lie at least
   // 17 rows apart in random banks, so that their revisits do not wait for
   // each other. Clustered rows are one row in four banks, which a pass
-  // visits within four cycles, so that four rows wait at once, as many as
-  // the scrubber keeps.
+  // visits within four cycles, so that up to four rows wait at once, as many
+  // as the scrubber keeps.
   localparam int REVISIT_BOUND = 64;
 
   task automatic aged_row_revisits();
     aged_rows_revisited(0);
-    aged_rows_revisited(1);
+    // Which revisit place a row takes depends on the order of the visits,
+    // so the clustered round runs six times.
+    repeat (6)
+      aged_rows_revisited(1);
   endtask
 
   task automatic aged_rows_revisited(bit clustered);
