@@ -96,7 +96,7 @@ synchronous to ``core_clk``.
 
 Inside the block the core clock has an insertion delay of at most 380 ps
 and a skew of at most 60 ps over the registers at every corner, so the
-neighbouring stages can balance against it. The figures of release run k13,
+neighbouring stages can balance against it. The figures of run k15,
 from the core clock pin to every clock pin, are:
 
 .. list-table::
@@ -108,27 +108,27 @@ from the core clock pin to every clock pin, are:
      - register skew
      - memories ahead of the register mean
    * - SS
-     - 379.7 ps
-     - 365.8 ps
-     - 23.5 ps
-     - 24.0 to 41.7, mean 32.4 ps
+     - 378.1 ps
+     - 357.8 ps
+     - 33.7 ps
+     - 20.6 to 46.3, mean 29.8 ps
    * - TT
-     - 292.3 ps
-     - 281.1 ps
-     - 20.1 ps
-     - 18.3 to 29.7, mean 24.1 ps
+     - 294.1 ps
+     - 274.8 ps
+     - 31.3 ps
+     - 13.6 to 33.3, mean 23.2 ps
    * - FF
-     - 244.7 ps
-     - 234.1 ps
-     - 20.9 ps
-     - 14.5 to 25.5, mean 19.5 ps
+     - 247.7 ps
+     - 228.6 ps
+     - 30.8 ps
+     - 9.9 to 29.3, mean 19.6 ps
 
 They hold in ``func`` and ``bist``, which share the tree. The SRAM clock
 pins are clocked ahead of the registers on purpose, for hold at the
 memory inputs. Port budgets count from the mean register arrival. In
-``shift``, ``scan_clk`` takes 132.9 ps at SS (89.6 ps at FF) from its
-south pin to the clock muxes, against 72.1 ps from ``core_clk`` to the
-core clock mux, so the scan clock's insertion is 445.7 ps at SS. Nothing
+``shift``, ``scan_clk`` takes 134.1 ps at SS (90.0 ps at FF) from its
+south pin to the tree root, so the scan clock's insertion is 443.7 ps at
+SS. Nothing
 outside the block needs to balance against it.
 
 Resets
@@ -174,9 +174,9 @@ apart (378 points per rail). ``scripts/bump_sources.py`` writes these points
 from the final DEF. A bump plan with a wider pitch or smaller pads needs
 the analysis again.
 
-The sign-off's power check puts the block at 320.8 mW at TT in ``func``, on the
+The sign-off's power check puts the block at 323.5 mW at TT in ``func``, on the
 activity of the bench's sustained workload with every memory at the power that the
-specification gives it (release run k13). Our IR analysis uses vectorless logic power at TT,
+specification gives it (run k15). Our IR analysis uses vectorless logic power at TT,
 which gives 243.9 mW with all 34 memories active, 166.9 to 169.4 mW for one BIST group
 (the logic under the functional constraints, which overstates it), and 10.0 mW in scan
 shift with the memories idle (release run k13).
@@ -258,11 +258,11 @@ With ``test_mode`` high, ``scan_clk`` clocks both the core and the APB
 trees and the reset synchronizers are bypassed. With ``scan_en`` high the
 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, and the SRAM chip
 enables are held low, so the memories keep their contents and draw no
-access power. The chains are balanced within 10% (1,755 and 1,756 flops in
-release run k13). ``make scan-chains`` writes the chain list, with the order and
+access power. The chains are balanced within 10% (1,789 flops in each in
+run k15). ``make scan-chains`` writes the chain list, with the order and
 polarity of the flops in each chain, as the Arnstadt-NAT scan chain list
 describes. The hand-off copy is ``handoff/scan_chains.rpt``, traced from the
-routed netlist that release run k13 judged. Chain 15 begins with the APB flops and a lockup latch.
+routed netlist that run k15 judged. Chain 15 begins with the APB flops and a lockup latch.
 ``test_mode`` and ``scan_en`` must be tied low in functional use.
 
 Pool table rule for software
@@ -318,9 +318,9 @@ the ``at_mean_arrival`` procedure of the sign-off command's SDC library,
 which they source from its installation. A chip flow without that
 command must put the reference in by other means, or time the block
 through its Liberty models, whose arcs already count from the block's
-clock pin. On the final layout of run k12, which release run k13 repeats byte for byte, the procedure gives these
-references (``scripts/views_reference_pins.tcl`` on the hand-off netlist,
-SPEF and ``func`` file of commit 0433ee0). The pin is the register clock
+clock pin. On the final layout of run k15 the procedure gives these
+references (``scripts/views_reference_pins.tcl`` on the hand-off netlist, SPEF and
+``func`` file of views run v14, built from that layout). The pin is the register clock
 pin nearest to the mean arrival, so it differs by corner:
 
 .. list-table::
@@ -332,31 +332,31 @@ pin nearest to the mean arrival, so it differs by corner:
      - reference pin
    * - SS
      - ``core_clk``
-     - 365.8 ps
-     - ``u_frag.u_park.g_free[0].ring[47][5]$_SDFFE_PP1P_/CLK``
+     - 357.8 ps
+     - ``u_frag.u_release.list_entry[18][33]$_DFFE_PP_/CLK``
    * - TT
      - ``core_clk``
-     - 284.9 ps
-     - ``u_frag.u_window.word_reg[4][5]$_DFFE_PP_/CLK``
+     - 278.7 ps
+     - ``u_output.g_entry[7].beat[313]$_DFF_P_/CLK``
    * - FF
      - ``core_clk``
-     - 241.6 ps
-     - ``g_lane[1].u_rewrite.r7_desc[237]$_DFF_P_/CLK``
+     - 236.5 ps
+     - ``u_frag.u_park.g_free[1].ring[38][2]$_SDFFE_PP1P_/CLK``
    * - SS
      - ``apb_clk``
-     - 445.1 ps
-     - ``u_regs.u_slave.request_wdata[4]$_DFF_P_/CLK``
+     - 421.2 ps
+     - ``u_regs.u_slave.apb_prdata[6]$_SDFF_PP0_/CLK``
    * - TT
      - ``apb_clk``
-     - 343.0 ps
-     - ``u_regs.u_slave.request_wdata[4]$_DFF_P_/CLK``
+     - 325.2 ps
+     - ``u_regs.u_slave.request_wdata[10]$_DFF_P_/CLK``
    * - FF
      - ``apb_clk``
-     - 286.6 ps
-     - ``u_regs.u_slave.request_addr[6]$_DFF_P_/CLK``
+     - 271.8 ps
+     - ``u_regs.u_slave.request_wdata[11]$_DFF_P_/CLK``
 
 At SS the mean equals the register mean of the clock table above. At TT
-and FF it lies 3.8 and 7.5 ps above it; our clock tree script takes each
+and FF it lies 3.9 and 7.9 ps above it; our clock tree script takes each
 arrival as the middle of the early and late figures, and we have not found
 where the two readings part. We did not use these pins in a mode file of
 our own, and the hand-off files still source the library.
@@ -368,7 +368,7 @@ Limits of the figures
   a memory is timed on them with twice the usual derate, so its slack is
   an estimate.
 - The sign-off's DRC ran the kit's deck on the windows of the die that the
-  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in release run k13), not on the whole die. In k13 the windows held 184.7 of the clock trunk's 244.4 um and 117.5 of the scan clock route's 354.1 um.
+  sign-off command draws (222 of the die's 1,110 windows of about 11 x 11 um in run k15), not on the whole die. In k15 the windows held 160.6 of the clock trunk's 246.5 um and 108.2 of the scan clock route's 355.6 um.
 - Its LVS traces the metal to the cells' pins. The kit has no device-level
   deck for ASAP7.
 - IR figures are static, at the typical corner, with the bump plan above

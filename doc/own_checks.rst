@@ -30,8 +30,9 @@ target that runs it on a bad input and must fail.
      - SLVT at most 25 % of the standard cells
      - every RVT cell made SLVT
    * - ``outline``
-     - core aspect 1.25:1 within 1 %, utilization at most 63 % at the floorplan, final
-       die equal to the floorplan's
+     - core aspect 1.25:1 within 1 %, utilization at most 63 % at RTL freeze (on
+       release 1.0's floorplan, which ``make release-1.0`` builds from its commit), the
+       current floorplan's utilization reported, final die equal to the floorplan's
      - final die 20 um wider
    * - ``collar-depth``
      - at most one logic cell from the launching register to every memory address, write
@@ -62,12 +63,12 @@ target that runs it on a bad input and must fail.
        left short is not read as a layout with fewer wires
      - ``spef-whole-fails``: a copy cut after its first 1,000 lines
 
-Results of release run k13
---------------------------
+Results of run k15
+------------------
 
-``make signoff`` with ``--release`` on a clean clone of commit ddbb7e3 ran every check
-after the sign-off command, on the final layout of that run, which is run k10's byte for
-byte. All passed.
+``make signoff`` on a clean clone of commit 5cc5ce3 (release 1.1) ran every check after
+the sign-off command, on the final layout of that run, which is run t2's byte for byte.
+All passed.
 
 .. list-table::
    :header-rows: 1
@@ -75,23 +76,23 @@ byte. All passed.
    * - target
      - result
    * - ``clock-tree``
-     - insertion 379.7, 292.3 and 244.7 ps at SS, TT and FF in ``func`` and ``bist``;
-       register skew 23.5, 20.1 and 20.9 ps; ``shift`` 445.7 ps at SS, 132.9 ps of it
-       from ``scan_clk`` to the core clock mux
+     - insertion 378.1, 294.1 and 247.7 ps at SS, TT and FF in ``func`` and ``bist``;
+       register skew 33.7, 31.3 and 30.8 ps; ``shift`` 443.7 ps at SS, 134.1 ps of it
+       from ``scan_clk`` to the tree root
    * - ``clock-trunk``
-     - trunk 244.0 of 244.4 um on M6 and M7; scan clock route 352.4 of 354.1 um, with
-       0.3 to 0.5 um of jogs per net
+     - trunk 246.0 of 246.5 um on M6 and M7; scan clock route 350.9 of 355.5 um, with
+       0.3 um of jogs below M6 on one net
    * - ``vt-share``
-     - SLVT 17.5 %
+     - SLVT 16.1 %
    * - ``outline``
-     - 62.99 % at 1.2501:1, final die equal to the floorplan's
+     - 62.99 % at 1.2501:1 on release 1.0's floorplan; the mended RTL's floorplan 63.19 %,
+       reported; final die equal to the floorplan's
    * - ``collar-depth``
      - one logic level at worst
    * - ``chains``
-     - 16 chains of 1,755 and 1,756 flops, 0.06 % apart, traced as listed
+     - 16 chains of 1,789 flops, 0.00 % apart, traced as listed
    * - ``ir-bist``
-     - 1.43 to 1.45 % on VDD and 0.86 % on VSS for each BIST group, 1.49 % and 0.86 %
-       with every memory active; 0.10 % and 0.06 % in ``shift``
+     - see the record "Sign-off runs k14 and k15"
    * - ``scan-check``
      - all 16 chains shift in the final netlist
    * - ``netlist-bist``

@@ -595,3 +595,106 @@ around it.
      - 0
      - 68,508
      - Release run k13
+   * - b11
+     - 3cbd7be's bench on the RTL of ddbb7e3 and of 3e54733
+     - bench in Verilator without coverage, runs backpressure and ageing: both fail on
+       release 1.0's RTL (latency 14, descriptors lost, an aged list released twice),
+       all twelve runs pass on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Mended RTL of release 1.1
+   * - x10
+     - release 1.0's floorplan netlist with the sign-off configuration of 3e54733
+     - crossings check alone: fails on unlisted/shift, 115 crossings, apb_rst_n into the
+       core register write strobes and the pool entries' clock gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Mended RTL of release 1.1
+   * - t1
+     - 3e54733
+     - GDS; our clock tree check fails: insertion 380.4 ps at SS against 380
+     - +20.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 68,707
+     - Mended RTL of release 1.1
+   * - t2
+     - 48c1bc6 (RTL of 3e54733)
+     - GDS; 22 buffers below clock gates upsized, insertion 378.1 ps at SS
+     - +18.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 68,707
+     - Mended RTL of release 1.1
+   * - f1
+     - 1d0091c (t2's layout, rebuilt byte for byte)
+     - sign-off command with --record and --only size, placement, bench, slack, power,
+       routing, record: all pass, runs/signoff.csv written (setup +22.8, hold +7.7,
+       323.5 mW); 33 minutes
+     - +18.3 (flow)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 68,707
+     - Sign-off runs k14 and k15
+   * - v14
+     - 0f21855's flow (t2's layout, final DEF equal to k15's)
+     - hand-off views built and read back by make views-check: every part passes
+       (views 18 minutes, read-back 21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Sign-off runs k14 and k15
+   * - k14
+     - 0f21855
+     - make signoff with --release in a clean clone: 23 checks passed, lock not applied
+       (clone outside the work folder), then the command was killed by the memory limit
+       with no verdict while other runs shared the machine; own scripts passed
+       clock-tree to chains before the run was stopped
+     - +18.3 (flow, as t2)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 68,707
+     - Sign-off runs k14 and k15
+   * - b12
+     - d0dcf01
+     - sign-off command, lock, design, bench, mutants and coverage: all pass; mutants 27
+       of 30, the scrubber survivor still open (the new test used one revisit place)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Sign-off runs k14 and k15
+   * - k15
+     - 5cc5ce3 (RTL of 3e54733)
+     - make signoff without --release in a clean clone under the work folder: SIGNOFF
+       PASS, 31 checks pass, lock 2 of 2, faults 10 of 10, record 21 of 21, mutants 27
+       of 30 (survivors 5, 23, 29); sign-off setup +22.8, hold +7.7; command 137
+       minutes; release 1.1
+     - +18.3 (flow, as t2)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 68,707
+     - Sign-off runs k14 and k15
