@@ -156,7 +156,8 @@ Release 1.0's figures (run k13) stand beside them.
      - 99.66 % and 99.42 %
    * - mutants
      - 26 of 30, 14 of 20 in control logic
-     - 27 of 30, 20 of 20 in control logic, one more proved equivalent
+     - 27 of 30, 20 of 20 in control logic, one more proved equivalent (survivor 5
+       open)
      - 29 of 30, 20 of 20
    * - power at TT, sustained workload
      - (reported)
@@ -172,6 +173,9 @@ Open items
 
 - No ``--release`` run: the seven fault entries that only a release plants, and the
   release bars, were last run for release 1.0 (k13).
+- Mutant 5 of the sign-off's draw (the scrubber's third revisit place) survived k15.
+  Commit b56e4bd extends the bench case that should catch it; no sign-off mutant check
+  has judged that commit.
 - ``runs/signoff.csv`` holds run f1's figures for the checks that it ran and release
   1.0's for the endpoint and exception figures.
 - Insertion has 1.9 ps to spare, setup 22.8 ps and hold 7.7 ps.

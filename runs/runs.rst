@@ -698,3 +698,14 @@ around it.
      - 0
      - 68,707
      - Sign-off runs k14 and k15
+   * - ci-18
+     - 3ecd671 (RTL of 3e54733)
+     - CI trial (clean clone under the work folder, empty HOME, four threads): 12 of 12
+       gate items pass in 20 minutes, beside k15's own scripts
+     - +18.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 68,707
+     - Sign-off runs k14 and k15
