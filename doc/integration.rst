@@ -177,9 +177,9 @@ the analysis again.
 The sign-off's power check puts the block at 323.5 mW at TT in ``func``, on the
 activity of the bench's sustained workload with every memory at the power that the
 specification gives it (run k15). Our IR analysis uses vectorless logic power at TT,
-which gives 243.9 mW with all 34 memories active, 166.9 to 169.4 mW for one BIST group
-(the logic under the functional constraints, which overstates it), and 10.0 mW in scan
-shift with the memories idle (release run k13).
+which gives 246.5 mW with all 34 memories active, 169.5 to 172.0 mW for one BIST group
+(the logic under the functional constraints, which overstates it), and 10.2 mW in scan
+shift with the memories idle (run k15).
 
 Memory BIST
 -----------
@@ -203,40 +203,32 @@ Every context is gone after a run, so translations of fragments in
 progress are lost. The pool table and the registers are kept. The block
 accepts traffic again when ``in_ready`` rises. BIST is timed in its own
 mode (``bist``), and its IR drop is judged for each group on its own. In
-release run k13 our analysis gave at most 1.45 % on VDD and
-0.86 % on VSS for any group, within the 3 % limit.
+run k15 our analysis gave at most 1.63 % on VDD and
+1.04 % on VSS for any group, within the 3 % limit.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - macros
-     - VDD drop (k13)
-     - VSS drop (k13)
+     - VDD drop (k15)
+     - VSS drop (k15)
    * - 0
      - way 0 of every bank, park macro 0
-     - 1.45 %
-     - 0.86 %
+     - 1.62 %
+     - 1.04 %
    * - 1
      - way 1 of every bank, park macro 1
-     - 1.43 %
-     - 0.86 %
+     - 1.61 %
+     - 1.04 %
    * - 2
      - way 2 of every bank
-     - 1.45 %
-     - 0.86 %
+     - 1.63 %
+     - 1.04 %
    * - 3
      - way 3 of every bank
-     - 1.44 %
-     - 0.86 %
-   * - functional
-     - all 34
-     - 1.49 %
-     - 0.86 %
-   * - scan shift
-     - none active
-     - 0.10 %
-     - 0.06 %
+     - 1.62 %
+     - 1.04 %
 
 .. list-table::
    :header-rows: 1

@@ -92,7 +92,7 @@ All passed.
    * - ``chains``
      - 16 chains of 1,789 flops, 0.00 % apart, traced as listed
    * - ``ir-bist``
-     - see the record "Sign-off runs k14 and k15"
+     - 1.61 to 1.63 % on VDD, 1.04 % on VSS; 1.67 % and 1.04 % with every memory active; 0.11 % and 0.07 % in scan shift
    * - ``scan-check``
      - all 16 chains shift in the final netlist
    * - ``netlist-bist``

@@ -70,7 +70,8 @@ Release
    * - verdict
      - SIGNOFF PASS: 31 checks pass, none fails, three do not apply (frozen, antenna, levels); faults catches the 10 entries planted without ``--release``; record finds all 19 figures within the window (21 of 21 items)
    * - run time
-     - the flow to GDS, 137 minutes for the sign-off command (12 jobs), then our scripts
+     - 198 minutes for the whole ``make signoff``: the flow to GDS, 137 for the sign-off
+       command (12 jobs), then our scripts
    * - figure record
      - ``runs/signoff.csv`` written by run f1 (``--record`` with ``--only`` on the
        checks whose figures moved) at commit 0f21855; k15 compared against it
@@ -132,7 +133,7 @@ Release 1.0's figures (run k13) stand beside them.
      - 1.12 % on VDD, 0.74 % on VSS
    * - static IR drop, each BIST group (own)
      - at most 3 %
-     - see the record "Sign-off runs k14 and k15"
+     - 1.61 to 1.63 % on VDD, 1.04 % on VSS
      - 1.43 to 1.45 % on VDD, 0.86 % on VSS
    * - core clock insertion and skew, ``func`` and ``bist`` (own)
      - at most 380 and 60 ps

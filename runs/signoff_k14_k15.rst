@@ -104,7 +104,39 @@ same layout passed in 40 s at commit 5cc5ce3's build in the working copy.
 Our own scripts
 ---------------
 
-K15_OWN
+``make signoff`` ran our scripts after the command, on the same layout; all passed and
+the target exited 0, 198 minutes after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - k15
+   * - insertion, ``func`` and ``bist``, SS / TT / FF
+     - 378.1 / 294.1 / 247.7 ps (latest ``u_output.g_entry[12]`` at SS)
+   * - register skew, SS / TT / FF
+     - 33.7 / 31.3 / 30.8 ps
+   * - insertion in ``shift`` at SS (not bound)
+     - 443.7 ps, 134.1 ps of it from ``scan_clk`` to the tree root
+   * - trunk and scan clock route on M6 and M7
+     - 246.0 of 246.5 um, and 350.9 of 355.5 um
+   * - SLVT share
+     - 16.1 %
+   * - utilization, aspect
+     - 62.99 % on release 1.0's floorplan, 1.2501:1; the mended RTL's floorplan 63.19 %,
+       reported
+   * - collar depth
+     - 1
+   * - chains
+     - 16 of 1,789 flops, traced as listed
+   * - IR per BIST group, VDD / VSS
+     - 1.61 to 1.63 % / 1.04 %; 1.67 % / 1.04 % with every memory active; 0.11 % / 0.07 %
+       in ``shift``
+   * - scan shift, netlist BIST (34 faults), reset check
+     - pass: 16 chains shift; BIST passes clean and names each of the 34 planted faults;
+       all three reset orders
+
+k14's own scripts gave the same figures for the checks that it reached.
 
 Clock trunk in the DRC windows
 ------------------------------
