@@ -709,3 +709,16 @@ around it.
      - 0
      - 68,707
      - Sign-off runs k14 and k15
+   * - b14
+     - b56e4bd's bench on the RTL of 5cc5ce3, and on copies with bit 10 of revisit place
+       0, 1 or 2 tied high
+     - bench in Verilator without coverage, run ageing from zero and from random initial
+       states (four seeds): every copy with a tied bit fails, the RTL passes all twelve
+       runs; not judged by the sign-off's mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Sign-off runs k14 and k15

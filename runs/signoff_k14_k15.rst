@@ -93,7 +93,7 @@ in control logic. Survivors: 5 (the scrubber's third revisit place, bit 10 tied 
 as in release 1.0). Mutant 5's run of ``ageing`` passed with the clustered rows, since
 with the random initial state of the mutant runs no more than two rows waited at once
 there; the commit after 5cc5ce3 runs the clustered case six times, which fails with the
-mutant planted by hand under zero and four random initial states in Verilator.
+mutant planted by hand under zero and four random initial states in Verilator. That check is run b14 of the runs table; no sign-off mutant check has judged b56e4bd.
 
 The faults check planted the ten entries that a run without ``--release`` plants, and
 caught each (outline_wide_die with release 1.0's floorplan among them).
