@@ -265,11 +265,12 @@ fragment wrote, and the context holds a pool index, not the address. If a
 pool entry is rewritten while contexts that use it live, the fragments of
 one datagram leave with two different source addresses. Software must
 therefore not rewrite a pool entry while contexts that use it can live. A
-context lives until the scrubber frees it, which happens after
-``AGE_LIMIT`` x 256 ``ts_now`` counts from its last insert or refresh, at
-the next visit of its row (within 1,024 core cycles at idle input). The
-safe sequence is to stop giving the pool index to new sessions, wait one
-age-out period with margin, and then rewrite the entry.
+context lives until the scrubber frees it, at a visit of its row once
+``AGE_LIMIT`` x 256 ``ts_now`` counts have passed since its last insert or
+refresh. The Arnstadt-NAT interface (section Outcomes) bounds the time
+between two visits of a row at idle input. The safe sequence is to stop
+giving the pool index to new sessions, wait one age-out period and that
+bound with margin, and then rewrite the entry.
 
 Hand-off views
 --------------

@@ -291,10 +291,47 @@ of each bank holds four contexts, and the park buffer holds 128 fragments.
 Ageing. A context records ``ts_now[15:8]`` when it is inserted or
 refreshed. The scrubber visits rows in cycles when a bank is otherwise
 idle. It frees a context whose age, ``ts_now[15:8]`` minus the recorded
-value modulo 256, is greater than ``AGE_LIMIT``. When it frees a pending
-context, the parked fragments leave as ``DROP_AGED``. A lookup that meets
-an aged context before the scrubber has freed it treats it as live. Every
-row of every bank is visited within 1,024 cycles of an idle input.
+value modulo 256, is greater than ``AGE_LIMIT``. A visit frees every aged
+valid context of the row and the first aged pending one, and a row that
+keeps an aged context is visited again. When the scrubber frees a pending
+context, the parked fragments leave as ``DROP_AGED``. It keeps an aged
+pending context while more than 10 lists of parked fragments wait to be
+released, and a low ``out_ready`` can keep them waiting for any time. A
+lookup that meets an aged context before the scrubber has freed it treats
+it as live.
+
+While the scrubber is enabled (``CTRL`` [0]), no BIST run is under way and
+no beat is accepted, every row of every bank is visited within 26,168
+cycles of the last accepted beat, and again within 26,168 cycles of each
+visit. The bound is made up as follows:
+
+- The scrubber makes two passes side by side, one over the 1,024 rows of
+  the even banks and one over those of the odd banks, and each pass visits
+  one row a cycle. Every cycle in which a pass visits none of its own rows
+  lengthens it by one.
+- A revisit takes a cycle of the even pass, and of the odd pass when it
+  reads the bank that the odd pass wants. Up to four rows wait for a
+  revisit, one in each of four places. A place is free again in the cycle
+  after its revisit is read, and a row that takes it waits out a delay of
+  10 cycles and is read in the cycle after. Each place therefore reads at
+  most one revisit in 12 cycles, and revisits take at most (L + 11) / 3
+  cycles of a pass of L cycles.
+- A write to the context table keeps the scrubber off its bank for at most
+  two cycles.
+- The beats accepted last use the banks for at most 10 cycles after the
+  last acceptance, and they leave at most 12 changes to be written.
+- Every write of the scrubber frees at least one context, and no context
+  is created once the accepted beats have been resolved. An idle input
+  therefore sees at most W = 8,192 + 12 = 8,204 writes.
+
+So L <= 1,024 + (L + 11) / 3 + 2W + 10, that is L <= 1,556 + 3W, which
+gives the bound. Once the last changes of the accepted beats have been
+written, a pass in which nothing is written takes at most 1,541 cycles.
+Passes can take that long while a low ``out_ready`` keeps aged pending
+contexts in the table, since their rows are visited again and again. The
+time until a row holds no aged context has no bound, because an aged
+pending context waits while those lists wait, and a visit that meets
+another change of its row frees nothing.
 
 Translation
 -----------

@@ -308,7 +308,9 @@ read of the row is in S2 to S5, or when S6 changed the row in the
 previous cycle for a lane or for either slot. Such a change is not yet in
 the window when the visit's window check is registered at S5. Otherwise
 the visit frees every aged valid context of the row and the first aged
-pending one, whose list goes to the release engine as ``DROP_AGED``. A row
+pending one, whose list goes to the release engine as ``DROP_AGED``. It
+keeps the pending one while the release queue holds more than 10 lists,
+and a visit that finds no spare window entry (below) frees nothing. A row
 that keeps an aged context is revisited once the visit's own change has
 left the window and the history (up to four rows wait, and a revisit
 takes the place of a visit of slot A). A row that already waits is not
@@ -321,10 +323,14 @@ one. The scrubber never takes an entry that an accepted beat needs.
 
 A context is aged when ``ts_now[15:8]`` minus its age field, modulo 256, is
 greater than ``AGE_LIMIT``. At idle input each slot reads one row a cycle,
-so a pass over the 2,048 rows takes 1,024 cycles, which is the limit that
-the interface allows. Every revisit, and every cycle in which a pending
-write keeps a slot off its bank, lengthens the pass of that slot by one
-cycle.
+so a pass over the 2,048 rows takes 1,024 cycles when nothing else needs
+the banks. Every revisit lengthens the pass of slot A by one cycle, and
+that of slot B when it reads B's bank. A slot also keeps off a bank in
+the cycle after S6 made a window entry for that bank, and in the cycle in
+which the entry's write goes as a candidate, so a write lengthens a pass
+by at most two cycles. The Arnstadt-NAT interface (section Outcomes)
+bounds the time between two visits of a row at idle input from these
+terms.
 
 After a reset or a BIST run the SRAMs hold no defined data. The init sweep
 writes every row free in all banks at once (256 cycles) before ``in_ready``
