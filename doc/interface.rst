@@ -302,8 +302,8 @@ it as live.
 
 While the scrubber is enabled (``CTRL`` [0]), no BIST run is under way and
 no beat is accepted, every row of every bank is visited within 26,168
-cycles of the last accepted beat, and again within 26,168 cycles of each
-visit. The bound is made up as follows:
+cycles of the last accepted beat and within as many cycles of each of its
+visits. The bound is made up as follows:
 
 - The scrubber makes two passes side by side, one over the 1,024 rows of
   the even banks and one over those of the odd banks, and each pass visits
