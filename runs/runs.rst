@@ -709,6 +709,18 @@ around it.
      - 0
      - 68,707
      - Sign-off runs k14 and k15
+   * - ci-19
+     - 34d8bea (RTL of 3e54733)
+     - CI trial (clean clone under the work folder, empty HOME, four threads) after the
+       interface's visit bound of the scrubber was derived: 12 of 12 gate items pass in
+       17 minutes
+     - +18.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 68,707
+     - Sign-off runs k14 and k15
    * - b14
      - b56e4bd's bench on the RTL of 5cc5ce3, and on copies with bit 10 of revisit place
        0, 1 or 2 tied high
